@@ -36,9 +36,10 @@ STAGE_SCRIPTS := flow/platform.tcl flow/load.tcl $(CONSTRAINTS)
 
 .PHONY: synth floorplan scan_swap global_place scan_stitch place check-floorplan clean-flow
 
-# ORFS keeps its own dated targets, so its work area is cleared whenever the inputs change.
+# ORFS keeps its own dated targets, so its work area is cleared whenever the inputs change. Of design.json only the
+# RTL list counts, and its files are hashed by name and content, so an edit of the bench entries reruns nothing.
 synth:
-	$(call stage,synth,$(RTL) design.json flow/config.mk $(CONSTRAINTS),$(BUILD)/synth.v, \
+	$(call stage,synth,$(RTL) flow/config.mk $(CONSTRAINTS),$(BUILD)/synth.v, \
 	  rm -rf $(ORFS_WORK) && \
 	  $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) \
 	    "DONT_USE_CELLS=$(DONT_USE_CELLS)" $(ORFS_NETLIST) && \

@@ -32,18 +32,12 @@ foreach inst [$block getInsts] {
 # OUTLINE
 # An L with a bounding box of W = 2H and the north-east notch (0.4W by 0.5H) left to the integrator's SRAM stack.
 # The core is the L inset by the margin, so its area is (2H - 2m)(H - 2m) - 0.4H^2 = 1.6H^2 - 6mH + 4m^2.
-set target_utilization 0.52
 set margin 2.16
 set height_step 1.08
 set channel 5.0
 set sram_master [$db findMaster fakeram_256x128]
 set sram_width [expr {[$sram_master getWidth] / double($dbu)}]
 set sram_height [expr {[$sram_master getHeight] / double($dbu)}]
-
-proc core_height_for {area margin step} {
-  set height [expr {(6 * $margin + sqrt(36 * $margin * $margin - 6.4 * (4 * $margin * $margin - $area))) / 3.2}]
-  return [expr {ceil($height / $step) * $step}]
-}
 
 proc polygon {width height inset} {
   set arm_x [expr {0.6 * $width - $inset}]
@@ -92,33 +86,19 @@ proc build_core {width height} {
   return [expr {$taps / double([$block getDefUnits]) ** 2}]
 }
 
-proc remove_taps {block} {
-  foreach inst [$block getInsts] {
-    if {[string match TAPCELL_* [[$inst getMaster] getName]]} {
-      odb::dbInst_destroy $inst
-    }
-  }
-}
-
-# A first outline gives the tap area, and the final one is sized with it. The macro row sets the least width.
+# The outline is frozen at the figures that the README gives: H = 169.56 um (157 rows of 1.08 um) and W = 2H,
+# sized from the routed area of the third route at 52% of the L core. The macro row sets the least width.
+set height 169.56
+set width [expr {2 * $height}]
 set least_height [expr {ceil((10 * $sram_width + 5 * $channel + 2 * $margin) / 1.2 / $height_step) * $height_step}]
-set tap_area 0.0
-for {set pass 0} {$pass < 3} {incr pass} {
-  set needed [expr {($cell_area + $macro_area + $tap_area) / $target_utilization}]
-  set height [expr {max([core_height_for $needed $margin $height_step], $least_height)}]
-  set width [expr {2 * $height}]
-  if {$pass > 0 && $height == $last_height} break
-  if {$pass > 0} { remove_taps $block }
-  set tap_area [build_core $width $height]
-  set last_height $height
+if {$height < $least_height} {
+  error "FLOORPLAN the frozen height $height um is below the macro row's least height $least_height um"
 }
+set tap_area [build_core $width $height]
 set core_area [expr {(2 * $height - 2 * $margin) * ($height - 2 * $margin) - 0.4 * $height * $height}]
 set utilization [expr {($cell_area + $macro_area + $tap_area) / $core_area}]
-puts [format "FLOORPLAN die %.3f x %.3f um, L core %.1f um2, cells %.1f, macros %.1f, taps %.1f, utilization %.1f%%" \
-  $width $height $core_area $cell_area $macro_area $tap_area [expr {100 * $utilization}]]
-if {$height == $least_height} {
-  puts "FLOORPLAN the macro row sets the least outline, so utilization is below target"
-}
+puts [format "FLOORPLAN die %.3f x %.3f um, bounding box %.1f um2, L core %.1f um2, cells %.1f, macros %.1f, taps %.1f, utilization %.1f%%" \
+  $width $height [expr {$width * $height}] $core_area $cell_area $macro_area $tap_area [expr {100 * $utilization}]]
 
 # PINS
 # Pins sit about 0.192 um apart on alternating layers, each snapped to its own layer's tracks.

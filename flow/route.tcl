@@ -23,7 +23,9 @@ repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 5 -verbose
+# Hold is repaired to 8 ps: sign-off read FF hold 2 ps under the ECO's own figure on the third route, and a flat
+# top reads a block's hold 4 to 6 ps worse than the block alone, so the aim at sign-off is +5 ps.
+repair_timing -hold -hold_margin 8 -verbose
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement

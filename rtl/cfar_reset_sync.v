@@ -9,8 +9,13 @@ module cfar_reset_sync (
   reg stage_first;
   reg stage_second;
 
-  always @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
+  // Under scan_mode the synchronizer's own asynchronous reset is held inactive: the bypass below hands the reset
+  // pin to the domain directly, and the synchronizer keeps its state. Test modes then have no recovery or removal
+  // arc from the reset pin to these two flops.
+  wire sync_reset_n = reset_n | scan_mode;
+
+  always @(posedge clock or negedge sync_reset_n) begin
+    if (!sync_reset_n) begin
       stage_first <= 1'b0;
       stage_second <= 1'b0;
     end else begin

@@ -82,3 +82,8 @@ max = 14
 figure = "latency_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+[[goal]]
+figure = "die_area_um2"
+min = 57500
+max = 57502

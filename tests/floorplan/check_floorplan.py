@@ -5,8 +5,12 @@ import sys
 
 import odb
 
-TARGET_UTILIZATION = 52.0
-UTILIZATION_TOLERANCE = 2.0
+# The frozen outline (README, Floorplan) and the utilization that it was sized for after routing. At the floorplan
+# the netlist has no tree, repair or fill yet, so its share of the L core must lie below that and not far below.
+FROZEN_WIDTH_UM = 339.12
+FROZEN_HEIGHT_UM = 169.56
+ROUTED_UTILIZATION = 52.0
+FLOORPLAN_UTILIZATION_FLOOR = 40.0
 TOP_LAYER = "M7"
 CORE_CHAINS = 8
 
@@ -57,6 +61,9 @@ def master_area(master):
 def check_outline(block, dbu):
     die, width, height, inner = outline(block)
     report("outline aspect", width == 2 * height, f"die {width / dbu:.3f} x {height / dbu:.3f} um")
+    frozen = width == round(FROZEN_WIDTH_UM * dbu) and height == round(FROZEN_HEIGHT_UM * dbu)
+    report("outline frozen", frozen, f"die {width / dbu:.3f} x {height / dbu:.3f} um, frozen at "
+           f"{FROZEN_WIDTH_UM:.3f} x {FROZEN_HEIGHT_UM:.3f} um")
     if len(inner) != 1:
         report("outline L", False, f"{len(die)} vertices, {len(inner)} inner corners")
         return None
@@ -71,10 +78,10 @@ def check_utilization(block, dbu):
     core = polygon_area(points_of(block.getCoreAreaPolygon()))
     used = sum(master_area(inst.getMaster()) for inst in block.getInsts())
     utilization = 100 * used / core
-    passed = abs(utilization - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE
+    passed = FLOORPLAN_UTILIZATION_FLOOR <= utilization <= ROUTED_UTILIZATION
     report("utilization at floorplan", passed,
            f"{utilization:.1f}% of the L core ({used / dbu ** 2:.0f} of {core / dbu ** 2:.0f} um2), "
-           f"target {TARGET_UTILIZATION:.0f} +- {UTILIZATION_TOLERANCE:.0f}")
+           f"between {FLOORPLAN_UTILIZATION_FLOOR:.0f} and the routed aim of {ROUTED_UTILIZATION:.0f}")
 
 
 def check_notch(block, dbu, geometry):
