@@ -5,7 +5,7 @@ Sign-off run on the third route
 to 14, with its ``build/`` pointing at the cache that held the stages of the third route
 (runs/third_route.rst). Every stage from synthesis to routing was up to date by the content of its
 inputs, so the clone rebuilt only the hand-off database, the GDS and the views, then ran the sign-off
-command (31 minutes) and our own checks. The clone has no ``../shared/lock`` beside it, so ``lock``
+command (31 minutes) and our own checks. The lock check was not applicable in that clone and
 read N/A; CI runs it in the project's own checkout.
 
 The verdict::
