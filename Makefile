@@ -182,3 +182,14 @@ signoff: gds views
 	  $(MAKE) $$check || { echo "$$check FAILED"; touch $(BUILD)/signoff.failed; }; \
 	done
 	! test -e $(BUILD)/signoff.failed || { rm -f $(BUILD)/signoff.failed; echo "make signoff: FAIL"; exit 1; }
+
+# INTEGRATION FIGURES
+# These read the hand-off database and its SPEF as they stand and never start a stage, so they can be run on a
+# database that was built elsewhere. They are not part of make signoff.
+.PHONY: clock-report
+
+clock-report:
+	for corner in SS FF; do \
+	  CFAR_DATABASE=$(BUILD)/handoff.odb CFAR_SPEF=$(BUILD)/handoff.spef CFAR_CORNER=$$corner \
+	    $(OPENROAD) tests/clocks/clock_report.tcl || exit 1; \
+	done
