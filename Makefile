@@ -184,12 +184,19 @@ signoff: gds views
 	! test -e $(BUILD)/signoff.failed || { rm -f $(BUILD)/signoff.failed; echo "make signoff: FAIL"; exit 1; }
 
 # INTEGRATION FIGURES
-# These read the hand-off database and its SPEF as they stand and never start a stage, so they can be run on a
-# database that was built elsewhere. They are not part of make signoff.
-.PHONY: clock-report
+# These read the hand-off database, its SPEF and the sign-off output as they stand and never start a stage, so they
+# can be run on a database that was built elsewhere. They are not part of make signoff.
+.PHONY: clock-report port-slack
+SIGNOFF_OUT := build/signoff/cfar
 
 clock-report:
 	for corner in SS FF; do \
 	  CFAR_DATABASE=$(BUILD)/handoff.odb CFAR_SPEF=$(BUILD)/handoff.spef CFAR_CORNER=$$corner \
 	    $(OPENROAD) tests/clocks/clock_report.tcl || exit 1; \
+	done
+
+port-slack:
+	for corner in SS FF; do \
+	  CFAR_DATABASE=$(BUILD)/handoff.odb CFAR_SPEF=$(BUILD)/handoff.spef CFAR_SIGNOFF=$(SIGNOFF_OUT) CFAR_CORNER=$$corner \
+	    $(OPENROAD) tests/ports/port_slack.tcl || exit 1; \
 	done
