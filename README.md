@@ -30,9 +30,9 @@ in the flow. None of these has been through the ECO and a sign-off run yet.
 |---|---|---|---|
 | clock clk_core, setup at SS with OCV, extracted | 1.0 ns, no negative slack | +10.7 ps (func); shift +1.05 ns | runs/signoff_run.rst |
 | hold at every corner | no negative slack | func +2.1 ps (FF); shift-mode removal -4.4 ps (SS), -8.8 ps (FF) | runs/signoff_run.rst |
-| s_axis input and output delay | 380 ps | in the SDC, timed by sign-off | constraints/cfar_func.sdc |
-| m_axis output delay | 520 ps | in the SDC, timed by sign-off | constraints/cfar_func.sdc |
-| AHB-Lite input and output delay | 1.8 ns | in the SDC, timed by sign-off | constraints/cfar_func.sdc |
+| s_axis input and output delay | 380 ps | inputs setup +13.8 ps at SS, hold +54.3 ps at SS and +4.5 ps at FF. s_axis_tready +175.3, +302.4 and +168.2 ps | make port-slack, third route |
+| m_axis output delay | 520 ps | setup +99.3 ps at SS, hold +113.5 ps at SS and +61.3 ps at FF | make port-slack, third route |
+| AHB-Lite input and output delay | 1.8 ns | inputs setup +1.77 ns, hold +34.4 and +7.9 ps. Outputs +1.59 ns, +119.9 and +55.9 ps | make port-slack, third route |
 | port registers against the mean clock arrival | 50 ps (5% of the period) | +41.7 ps at SS (flow's extraction); sign-off item passes | runs/third_route.rst |
 | clock-pin slew at TT | 60 ps | 108.7 ps on 6 of 10,371 pins | runs/signoff_run.rst |
 | latency, one fixed value | at most 14 cycles | 14 on every mask beat of all 12 bench runs | bench |
@@ -100,11 +100,11 @@ empty cache the whole chain takes about three hours on 8 cores, most of it in ro
 | folder | contents |
 |---|---|
 | rtl/ | Verilog, one module per file; sim/ holds the SRAM simulation model |
-| tb/, tests/ | testbench, generated model vectors, reset and floorplan checks |
+| tb/, tests/ | testbench, generated model vectors, reset and floorplan checks, clock, port and pin reports |
 | model/ | Python reference model with its self-test |
 | constraints/ | SDC for the func and shift modes |
 | flow/ | ORFS synthesis settings and our own OpenROAD stages |
-| doc/ | specification, interface and design review |
+| doc/ | specification, interface, design review and integration notes |
 | runs/ | run table, run records and the layout picture |
 | signoff/ | sign-off configuration, locked limits and open items |
 
