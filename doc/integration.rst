@@ -1,0 +1,339 @@
+Woolerwater-CFAR integration notes
+==================================
+
+``cfar`` is one flat ASAP7 hard macro with ten fakeram_256x128 SRAMs inside an L-shaped outline. It
+takes the power stream from the beam-power integrator on ``s_axis``, sends hit masks to the angle
+engine on ``m_axis`` and is programmed over AHB-Lite. ``make views`` writes the hand-off views from the
+hand-off database: GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC. Ports and registers are
+defined in *Woolerwater-CFAR interface*, the behaviour behind them in *Woolerwater-CFAR block
+specification*.
+
+The layout at the frozen outline is not routed yet. Figures marked *27aff07* below were measured on
+the third-route layout (commit 27aff07), whose outline (330.48 x 165.24 um) is smaller than the frozen
+one. Each of them comes from a script that is rerun on the released database:
+
+=====================================================  ========================================================
+figures                                                command
+=====================================================  ========================================================
+outline, pin map, supply pins                          ``openroad -python -no_init -exit tests/pins/pin_map.py
+                                                       build/cfar/handoff.odb``
+clock insertion delay and skew                         ``make clock-report``
+port-group slack                                       ``make port-slack`` (after ``make signoff``)
+static IR drop                                         items ``ir:drop/VDD`` and ``ir:drop/VSS`` of the sign-off
+                                                       report
+scan chain lengths                                     ``tests/scan_shift/run.sh`` (it prints them)
+latency and cycles per map                             ``signoff run signoff/cfar.toml --only bench``
+=====================================================  ========================================================
+
+Outline and pins
+----------------
+
+The bounding box is W = 2H wide. The north-east notch, 0.4W by 0.5H, is left to the integrator's
+SRAM stack, so the block is an L of 1.6H^2. The outline is frozen at H = 169.56 um and W = 339.12 um.
+
+==================================  ===========================  ===========================
+item                                frozen outline               *27aff07*
+==================================  ===========================  ===========================
+bounding box                        339.12 x 169.56 um           330.48 x 165.24 um
+notch corner (x, y)                 (203.47, 84.78) um           (198.29, 82.62) um
+notch                               135.65 x 84.78 um            132.19 x 82.62 um
+L area                              46,001 um^2                  43,687 um^2
+==================================  ===========================  ===========================
+
+The pins of *27aff07*, with the span along the edge (y on the west and notch edges, x on the south
+edge):
+
+============================  ====================  ======  ====  ================
+interface                     edge                  layers  pins  span, um
+============================  ====================  ======  ====  ================
+``s_axis_*``                  notch, vertical edge  M4 M6   68    83.71 to 96.61
+``m_axis_*``                  south                 M5 M7   26    261.89 to 266.72
+``clk_core``, ``rst_core_n``  south                 M5 M7   2     165.22 to 165.47
+``hclk``, ``hresetn``         west                  M4 M6   2     33.22 to 39.97
+AHB-Lite                      west                  M4 M6   86    30.91 to 47.65
+``scan_*``                    west                  M4 M6   20    47.81 to 51.49
+============================  ====================  ======  ====  ================
+
+Pins alternate between the two layers of their edge at a 0.192 um step. The floorplan stage places
+them by rule, so on the frozen outline they move with it: ``s_axis`` starts 1.08 um above the notch
+corner, ``m_axis`` is centred at 0.8W, ``clk_core`` and ``rst_core_n`` start at 0.5W, and the west
+group is centred at 0.25H.
+
+Keep-outs for the top level:
+
+- The block owns M1 to M7 over the whole L. The top routes over it only on M8 and M9, which carry the
+  chip's grid.
+- The notch is outside the block. The SRAM stack placed there must leave M4 and M6 access to the
+  ``s_axis`` pins on the notch's vertical edge.
+- Cells and macros are placed at least 2.16 um inside every edge of the L (the core margin). Only pin
+  shapes and the wires to them reach into that margin.
+
+Power
+-----
+
+``VDD`` and ``VSS`` are pins on vertical M7 straps, 0.544 um wide at a 10.8 um pitch, VDD and VSS
+alternating. Below them the grid has M5 and M6 straps at 5.4 um and M1 and M2 rails along the rows.
+The chip's M8 straps must cross every M7 pin strap and be connected there with M7 to M8 vias.
+
+For static IR drop we assumed chip straps running east-west across the block, a VDD and a VSS strap
+in every 21.6 um, with VDD at y = 5.4 um and VSS at y = 16.2 um plus multiples of 21.6 um. The block is
+fed as an ideal supply at every crossing of such a strap with an M7 pin of its net. ``make ir-sources``
+writes those points into signoff/cfar.power.toml from the floorplan database.
+
+.. list-table:: *27aff07*, static drop on the bench workload at 1 GHz (106.4 mW, 4 mW per SRAM added)
+   :header-rows: 1
+
+   * - rail
+     - M7 straps
+     - feed points
+     - worst drop
+     - share of 0.7 V
+   * - VDD
+     - 30
+     - 192
+     - 6.24 mV
+     - 0.89%
+   * - VSS
+     - 31
+     - 178
+     - 7.60 mV
+     - 1.09%
+
+The limit of the specification is 2% per rail for the block. The drops of the levels add, so the
+chip's budget must hold its own drop at the feed points plus these figures. The SRAM power is an
+estimate, so both drops are estimates too. Note that signoff/cfar.power.toml still holds the feed
+points of the 27aff07 outline and must be written again from the frozen floorplan.
+
+Clocks
+------
+
+Each clock has its own tree from its port. The SRAM clock pins hang on the register tree of
+clk_core. The table gives the insertion delay from the clock port to every
+register and SRAM clock pin, in func mode with propagated clocks and the routed parasitics. Each sink
+takes the midpoint of its early and late arrival, which is the arrival without the 5% derates.
+
+.. list-table:: *27aff07*, insertion delay in ps
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - sinks (registers + SRAMs)
+     - min
+     - mean
+     - max
+     - skew
+     - port slew
+   * - clk_core
+     - SS
+     - 10,220 + 10
+     - 296.2
+     - 349.4
+     - 448.9
+     - 152.7
+     - 45.8
+   * - clk_core
+     - FF
+     - 10,220 + 10
+     - 178.4
+     - 210.6
+     - 292.9
+     - 114.5
+     - 22.0
+   * - hclk
+     - SS
+     - 151
+     - 136.0
+     - 146.2
+     - 150.6
+     - 14.5
+     - 29.9
+   * - hclk
+     - FF
+     - 151
+     - 79.6
+     - 83.4
+     - 86.0
+     - 6.4
+     - 14.8
+
+The latest clk_core sinks are the SRAM clock pins. Skew is the spread between the earliest and the
+latest sink. Every port budget counts from the mean arrival at the registers, so the top must balance
+its clock at our clock port to the mean insertion delay (349.4 ps at SS, 210.6 ps at FF on clk_core)
+and not to the minimum or the maximum.
+
+Each clock port is timed with a BUFx4_ASAP7_75t_R driver, as every input, and the port slew above is
+that driver's slew into the port's net. The top's clock driver must give a slew no slower than this
+at SS, because the block's tree was built and timed with it.
+
+Resets
+------
+
+``rst_core_n`` and ``hresetn`` are active low and asynchronous. Each reaches a ``cfar_reset_sync``
+in both domains (asynchronous assertion, release after two edges of the clock), so both domains see
+either reset. The detail is in the specification's *Resets*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - alone
+     - first access after it
+   * - ``rst_core_n``
+     - 16 ns (4 hclk periods), both clocks running
+     - The core returns to idle and unarmed with the register defaults as its settings. Mask beats in
+       flight and events in flight are lost, ``s_axis_tready`` and ``m_axis_tvalid`` are low. Register
+       values are kept.
+     - AHB accesses go on during the reset. A CTRL write waits until hclk sees the core out of reset,
+       two hclk edges after the rise, and is then taken. The first ``s_axis`` transfer is possible once a
+       START has been applied, when ``s_axis_tready`` rises.
+   * - ``hresetn``
+     - 16 ns (4 hclk periods), both clocks running
+     - The registers, STATUS and HIT_COUNT return to their defaults. The core keeps running on its
+       settings, stays armed and its mask beats leave normally. A command not yet captured by the core
+       and events in flight are lost.
+     - The first AHB address phase taken is the one sampled at the third hclk edge after hresetn rises.
+       Streams are not interrupted.
+
+In func mode ``scan_mode`` must be 0. Under ``scan_mode`` each synchronizer's output follows its
+reset pin directly and the synchronizer flops keep their state, because their own asynchronous reset
+is then held inactive. The tester must therefore hold both reset pins high during shift.
+
+Stream latency and throughput
+-----------------------------
+
+A mask beat is transferred on ``m_axis`` 14 clk_core edges after the transfer of its completing beat
+on ``s_axis``, for every cell and every window setting. The completing beat is the one that holds
+column 4k+3+OUTER_BINS of row r+OUTER_ROWS, or the virtual beat that stands for it past column 1023
+(specification, *Completion and row ends*). The angle engine sets its beam-data delay from the window
+settings and this figure.
+
+The figure was measured, not taken from the pipeline table. The testbench computes the completing
+beat of every mask beat from the specification and fails a run when a mask beat arrives at any other
+edge than 14 after it, so every run that passes has seen 14 on every beat (``FIGURE latency_cycles``).
+The sign-off bench check ran its 12 runs on the RTL of the third route (commit 32dae35), all at 14, on
+251,568 mask beats in all. They cover OUTER_ROWS 3 and 4, GUARD_ROWS 1 and 2, OUTER_BINS 2, 3, 4, 5, 8
+and 24 with GUARD_BINS from 1 to OUTER_BINS-1, and 14 random settings over the whole range in the
+random run. Not every one of the 828 allowed window settings was simulated. The settings choose only
+the completing beat and the tap positions, and every pipeline register advances every cycle, which is
+why the depth does not depend on them.
+
+A 512-row map sent at full rate takes 131,092 cycles from its first ``s_axis`` transfer to its last
+``m_axis`` transfer at OUTER_BINS 24 (the workload run, ``FIGURE map_cycles``), which is 131.1 us at
+1 GHz. 144 maps then take 18.9 ms of the 20 ms slot. A map of MAP_ROWS rows gives
+256 x (MAP_ROWS - 2 x OUTER_ROWS) mask beats, and the next map can start in the cycle after the last beat
+of the previous one.
+
+Scan
+----
+
+Flops are SDFH scan flops stitched by location, with chains that never mix clock domains. SDFH has
+only QN, so data inverts from flop to flop along a chain.
+
+.. list-table:: *27aff07*, chains
+   :header-rows: 1
+
+   * - chain (``scan_in``/``scan_out`` bit)
+     - clock
+     - flops
+   * - 0 to 7
+     - clk_core
+     - 1374, 1346, 1213, 1274, 1356, 1223, 1215, 1215 (10,216)
+   * - 8
+     - hclk
+     - 147
+
+- Shift runs at 100 MHz on both clocks (10 ns) with ``scan_en`` and ``scan_mode`` at 1. ``scan_en``
+  selects the scan inputs and opens every clock gate through its test enable. ``scan_mode`` bypasses
+  the reset synchronizers, as described under Resets.
+- In func mode both must be 0. The SDC holds them there by case analysis.
+- The eight reset synchronizer flops (two in each of ``core_reset_sync``, ``core_bus_reset_sync``,
+  ``bus_reset_sync`` and ``bus_core_reset_sync``) are not on a chain, because no ASAP7 scan flop has an
+  asynchronous reset. They are the only flops off the chains (item ``full_scan`` of signoff/pending).
+- The shift simulation of the hand-off netlist flushes 256 bits through each of the nine chains
+  (``make scan-shift``). It passed on *27aff07*. Capture patterns were not generated.
+
+Timing views
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - corners
+     - SS for setup, SS and FF for hold (sign-off also times TT). One corner a session.
+   * - parasitics
+     - extracted from the routed database with the kit's one rule set
+   * - derates
+     - 0.95 early and 1.05 late on cell and net delays, 0.90 and 1.10 on the SRAM
+   * - uncertainty
+     - setup 30 ps on clk_core and 120 ps on hclk, hold 8 ps on both, in both modes
+   * - port driver and load
+     - BUFx4_ASAP7_75t_R on every input, 5 fF on every output
+   * - Liberty views
+     - cfar_SS.lib and cfar_FF.lib, each written in a session with only its corner loaded, from
+       constraints/cfar_views.sdc (the func SDC with the clock ports' driving cell removed)
+
+The fakeram_256x128 Liberty is one typical view that serves both corners, which is why it gets the
+doubled derate. Every figure that rests on it is an estimate: paths launched or captured at the SRAMs
+(read data at 218 ps, setup 50 ps), the SRAM clock pins' arrival in the clock table, the macro's
+minimum period, power and IR drop.
+
+Port timing and hold margin
+---------------------------
+
+Input and output delays count from the mean clock arrival at the registers (``at_mean_arrival`` in the
+SDC). The budgets are 380 ps on ``s_axis``, 520 ps on ``m_axis`` and 1.8 ns on AHB-Lite, with 0 ps as
+the minimum input and output delay. Output groups are taken from the sign-off run. Sign-off lists an
+input port only where it starts an endpoint's worst path, so input groups come from our own session
+with the same SDC, SPEF and corner, which matches sign-off on every output group.
+
+.. list-table:: *27aff07*, worst slack in func mode, ps
+   :header-rows: 1
+
+   * - port group
+     - setup, SS
+     - hold, SS
+     - hold, FF
+   * - ``s_axis`` inputs
+     - +13.8
+     - +54.3
+     - +4.5
+   * - ``s_axis_tready``
+     - +175.3
+     - +302.4
+     - +168.2
+   * - ``m_axis`` outputs
+     - +99.3
+     - +113.5
+     - +61.3
+   * - AHB inputs
+     - +1,774.5
+     - +34.4
+     - +7.9
+   * - AHB outputs
+     - +1,594.8
+     - +119.9
+     - +55.9
+
+The worst setup paths of ``s_axis_tready`` and ``m_axis_tvalid`` start at ``core_reset_sync``, whose
+output holds both low in reset.
+
+For the top's flat timing the hold margin at FF is the table's hold column on top of the 8 ps hold
+uncertainty. An input changes at the earliest at the mean clock arrival (0 ps minimum input delay),
+and the ``s_axis`` inputs then have 4.5 ps and the AHB inputs 7.9 ps to spare. The top's launch flops
+must therefore not clock earlier than our mean arrival by more than that, so its clock at our port
+must be balanced to the mean insertion delay above. The outputs change at least 55.9 ps after the mean
+arrival at FF, which is the hold the receiving flops can take.
+
+What was not checked
+--------------------
+
+- Flat timing of the top with the block. The block is timed only against its own SDC.
+- Shift-mode port paths, and any port group at TT. Sign-off times them, but they are not in the tables
+  above.
+- Crosstalk and dynamic IR drop, which the installed tools do not analyse.
+- The Liberty views against the layout. Sign-off does not judge them.
+- Every figure on the frozen outline, whose layout is not routed yet.
+- The latency on every one of the 828 window settings, and on the RTL after commit 32dae35.
