@@ -22,7 +22,8 @@ port-group slack                                       ``make port-slack`` (afte
 static IR drop                                         items ``ir:drop/VDD`` and ``ir:drop/VSS`` of the sign-off
                                                        report
 scan chain lengths                                     ``tests/scan_shift/run.sh`` (it prints them)
-latency and cycles per map                             ``signoff run signoff/cfar.toml --only bench``
+latency and cycles per map                             ``signoff run signoff/cfar.toml --only bench``,
+                                                       and the random run at more seeds
 =====================================================  ========================================================
 
 Outline and pins
@@ -211,12 +212,18 @@ settings and this figure.
 The figure was measured, not taken from the pipeline table. The testbench computes the completing
 beat of every mask beat from the specification and fails a run when a mask beat arrives at any other
 edge than 14 after it, so every run that passes has seen 14 on every beat (``FIGURE latency_cycles``).
-The sign-off bench check ran its 12 runs on the RTL of the third route (commit 32dae35), all at 14, on
-251,568 mask beats in all. They cover OUTER_ROWS 3 and 4, GUARD_ROWS 1 and 2, OUTER_BINS 2, 3, 4, 5, 8
-and 24 with GUARD_BINS from 1 to OUTER_BINS-1, and 14 random settings over the whole range in the
-random run. Not every one of the 828 allowed window settings was simulated. The settings choose only
-the completing beat and the tap positions, and every pipeline register advances every cycle, which is
-why the depth does not depend on them.
+We built the testbench with Verilator as sign-off does and ran its eleven fixed runs and the random run
+at seeds 1 to 12 (``+test=random +seed=N +verbose``, which prints the settings of each map) on the RTL
+of commit 1200c7e:
+
+- all 23 runs passed with ``FIGURE latency_cycles 14``, on 449,968 mask beats
+- they used 143 different window settings (OUTER_ROWS, GUARD_ROWS, OUTER_BINS, GUARD_BINS), with every
+  OUTER_BINS from 2 to 24, so every K = floor((OUTER_BINS+3)/4) from 1 to 6 and every OUTER_BINS mod 4
+- the sign-off bench check of the third route (RTL of commit 32dae35) gave 14 on all its 12 runs too
+
+Not every one of the 828 allowed window settings was simulated. The settings choose only the
+completing beat and the tap positions, and every pipeline register advances every cycle, so the depth
+does not depend on them.
 
 A 512-row map sent at full rate takes 131,092 cycles from its first ``s_axis`` transfer to its last
 ``m_axis`` transfer at OUTER_BINS 24 (the workload run, ``FIGURE map_cycles``), which is 131.1 us at
@@ -336,4 +343,4 @@ What was not checked
 - Crosstalk and dynamic IR drop, which the installed tools do not analyse.
 - The Liberty views against the layout. Sign-off does not judge them.
 - Every figure on the frozen outline, whose layout is not routed yet.
-- The latency on every one of the 828 window settings, and on the RTL after commit 32dae35.
+- The latency on each of the 828 window settings. 143 of them were simulated.
