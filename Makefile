@@ -142,13 +142,29 @@ flow-checks: place
 	$(MAKE) check-placed early check-floorplan
 
 # HAND-OFF VIEWS
-# Each Liberty view is written in a session with only its corner loaded.
+# Each Liberty view is written in a session with only its corner loaded. The SDC of each mode that the sign-off
+# configuration defines is written with every corner that sign-off times.
 VIEWS := $(BUILD)/views
+VIEW_MODES := $(shell $(PYTHON) -c 'import tomllib; print(" ".join(mode["name"] for mode in tomllib.load(open("signoff/cfar.toml", "rb"))["mode"]))')
+VIEW_CORNERS := SS TT FF
+KIT_SEQUENTIAL := $(foreach vt,LVT RVT SLVT,$(foreach corner,$(VIEW_CORNERS),$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
 .PHONY: views
 
+# OpenSTA disables a clock gate's rising arc when the condition on its falling arc is held at 1, as scan_en holds it
+# in shift mode, and every gated register then goes unclocked. The SDC writer reads copies of the
+# sequential libraries without that condition, and the copy fails if the condition is not found.
 views: handoff
-	$(call stage,views,$(BUILD)/handoff.odb flow/views.tcl flow/platform.tcl $(CONSTRAINTS),$(VIEWS)/cfar.spef, \
+	$(call stage,views,$(BUILD)/handoff.odb flow/views.tcl flow/platform.tcl,$(VIEWS)/cfar.spef, \
 	  CFAR_STAGE_INPUT=handoff.odb $(BACKEND_OPENROAD) flow/views.tcl)
+	$(call stage,view_sdc,$(VIEWS)/cfar.spef flow/view_sdc.tcl $(wildcard constraints/*.sdc) $(KIT_SEQUENTIAL),$(BUILD)/view_liberty.sdc, \
+	  mkdir -p $(BUILD)/kit && \
+	  for library in $(KIT_SEQUENTIAL); do \
+	    sed '/when : "(ENA) + (!ENA \* SE)";/d' $$library > $(BUILD)/kit/$$(basename $$library); \
+	    ! cmp -s $$library $(BUILD)/kit/$$(basename $$library) || { echo "no clock-gate condition in $$library"; exit 1; }; \
+	  done && \
+	  for mode in $(VIEW_MODES); do \
+	    CFAR_VIEW_MODE=$$mode CFAR_VIEW_CORNERS="$(VIEW_CORNERS)" CFAR_STAGE_INPUT=handoff.odb $(BACKEND_OPENROAD) flow/view_sdc.tcl || exit 1; \
+	  done)
 	$(call stage,view_liberty_ss,$(VIEWS)/cfar.spef flow/view_liberty.tcl constraints/cfar_views.sdc $(CONSTRAINTS),$(VIEWS)/cfar_SS.lib, \
 	  CFAR_VIEW_CORNER=SS CFAR_STAGE_INPUT=handoff.odb $(BACKEND_OPENROAD) flow/view_liberty.tcl)
 	$(call stage,view_liberty_ff,$(VIEWS)/cfar.spef flow/view_liberty.tcl constraints/cfar_views.sdc $(CONSTRAINTS),$(VIEWS)/cfar_FF.lib, \

@@ -126,9 +126,3 @@ puts "VIEWS parasitics: $unannotated drivers without parasitics, [llength $loade
 if {[llength $loaded] > 0} {
   error "loaded nets without parasitics: [lrange $loaded 0 9]"
 }
-
-# CONSTRAINTS
-# Read after the parasitics, so that the port budgets are referred to the routed clock tree.
-set ::clock_tree_built 1
-read_sdc [file join [file dirname [info script]] .. constraints cfar_func.sdc]
-write_sdc -no_timestamp $views/cfar.sdc
