@@ -153,7 +153,7 @@ KIT_SEQUENTIAL := $(foreach vt,LVT RVT SLVT,$(foreach corner,$(VIEW_CORNERS),$(F
 # OpenSTA disables a clock gate's rising arc when the condition on its falling arc is held at 1, as scan_en holds it
 # in shift mode, and every gated register then goes unclocked. The SDC writer reads copies of the
 # sequential libraries without that condition, and the copy fails if the condition is not found.
-views: handoff
+views: handoff gds
 	$(call stage,views,$(BUILD)/handoff.odb flow/views.tcl flow/platform.tcl,$(VIEWS)/cfar.spef, \
 	  CFAR_STAGE_INPUT=handoff.odb $(BACKEND_OPENROAD) flow/views.tcl)
 	$(call stage,view_sdc,$(VIEWS)/cfar.spef flow/view_sdc.tcl $(wildcard constraints/*.sdc) $(KIT_SEQUENTIAL),$(BUILD)/view_liberty.sdc, \
@@ -165,10 +165,12 @@ views: handoff
 	  for mode in $(VIEW_MODES); do \
 	    CFAR_VIEW_MODE=$$mode CFAR_VIEW_CORNERS="$(VIEW_CORNERS)" CFAR_STAGE_INPUT=handoff.odb $(BACKEND_OPENROAD) flow/view_sdc.tcl || exit 1; \
 	  done)
-	$(call stage,view_liberty_ss,$(VIEWS)/cfar.spef flow/view_liberty.tcl constraints/cfar_views.sdc $(CONSTRAINTS),$(VIEWS)/cfar_SS.lib, \
+	$(call stage,view_liberty_ss,$(VIEWS)/cfar.spef flow/view_liberty.tcl $(BUILD)/view_liberty.sdc,$(VIEWS)/cfar_SS.lib, \
 	  CFAR_VIEW_CORNER=SS CFAR_STAGE_INPUT=handoff.odb $(BACKEND_OPENROAD) flow/view_liberty.tcl)
-	$(call stage,view_liberty_ff,$(VIEWS)/cfar.spef flow/view_liberty.tcl constraints/cfar_views.sdc $(CONSTRAINTS),$(VIEWS)/cfar_FF.lib, \
+	$(call stage,view_liberty_ff,$(VIEWS)/cfar.spef flow/view_liberty.tcl $(BUILD)/view_liberty.sdc,$(VIEWS)/cfar_FF.lib, \
 	  CFAR_VIEW_CORNER=FF CFAR_STAGE_INPUT=handoff.odb $(BACKEND_OPENROAD) flow/view_liberty.tcl)
+	ln -f $(BUILD)/handoff.odb $(VIEWS)/cfar.odb
+	ln -f $(BUILD)/final.gds $(VIEWS)/cfar.gds
 
 # OWN CHECKS ON THE LAYOUT
 .PHONY: check-fanout scan-shift metrics stage-slack signoff

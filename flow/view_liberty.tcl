@@ -19,6 +19,6 @@ set views $build/views
 read_spef $views/cfar.spef
 report_parasitic_annotation
 
-set ::clock_tree_built 1
-read_sdc [file join [file dirname [info script]] .. constraints cfar_views.sdc]
+# The functional SDC as handed off, without driving cells on the clock ports (flow/view_sdc.tcl)
+read_sdc $build/view_liberty.sdc
 write_timing_model -library_name cfar_[string tolower $corner] -cell_name cfar $views/cfar_$corner.lib
