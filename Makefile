@@ -151,7 +151,7 @@ KIT_SEQUENTIAL := $(foreach vt,LVT RVT SLVT,$(foreach corner,$(VIEW_CORNERS),$(F
 .PHONY: views
 
 # OpenSTA disables a clock gate's rising arc when the condition on its falling arc is held at 1, as scan_en holds it
-# in shift mode, and every gated register then goes unclocked. The SDC writer reads copies of the
+# in shift mode, and every gated register then goes unclocked. The SDC writer and the readback read copies of the
 # sequential libraries without that condition, and the copy fails if the condition is not found.
 views: handoff gds
 	$(call stage,views,$(BUILD)/handoff.odb flow/views.tcl flow/platform.tcl,$(VIEWS)/cfar.spef, \
@@ -173,7 +173,7 @@ views: handoff gds
 	ln -f $(BUILD)/final.gds $(VIEWS)/cfar.gds
 
 # OWN CHECKS ON THE LAYOUT
-.PHONY: check-fanout scan-shift metrics stage-slack signoff
+.PHONY: check-fanout scan-shift metrics stage-slack readback signoff
 
 check-fanout: handoff
 	CFAR_DATABASE=$(BUILD)/cloned.odb $(OPENROAD) tests/fanout/check_fanout.tcl
@@ -189,14 +189,31 @@ metrics: handoff
 stage-slack: handoff
 	CFAR_DATABASE=$(BUILD)/handoff.odb CFAR_SPEF=$(BUILD)/handoff.spef $(OPENROAD) tests/stage_slack/stage_slack.tcl
 
+# The hand-off SDC of each mode, read in a fresh sta session a corner with the hand-off netlist and SPEF, against
+# the sign-off run's worst slack
+SIGNOFF_OUT := build/signoff/cfar
+
+readback: views
+	@failed=0; \
+	for mode in $(VIEW_MODES); do \
+	  for corner in $(VIEW_CORNERS); do \
+	    log=$(LOGS)/readback_$${mode}_$$corner.log; \
+	    CFAR_READBACK_MODE=$$mode CFAR_READBACK_CORNER=$$corner CFAR_MAIN_MODE=$(firstword $(VIEW_MODES)) \
+	      CFAR_SIGNOFF_OUT=$(SIGNOFF_OUT) taskset -c $(BACKEND_CPUS) sta -no_init -no_splash -threads $(NUM_CORES) \
+	      -exit tests/views/readback.tcl > $$log 2>&1 || failed=1; \
+	    grep '^READBACK' $$log || { echo "READBACK $$mode $$corner: no result, see $$log"; failed=1; }; \
+	  done; \
+	done; \
+	test $$failed = 0
+
 # Everything from a clean checkout to GDS, then the sign-off command and our own checks. Each own check runs even
 # when an earlier one fails, and the target fails if any did.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_FLAGS ?=
 
 signoff: gds views
-	signoff run signoff/cfar.toml -j $(NUM_CORES) --out build/signoff/cfar $(SIGNOFF_FLAGS) || touch $(BUILD)/signoff.failed
-	for check in check-fanout scan-shift metrics stage-slack reset-x; do \
+	signoff run signoff/cfar.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || touch $(BUILD)/signoff.failed
+	for check in check-fanout scan-shift metrics stage-slack reset-x readback; do \
 	  $(MAKE) $$check || { echo "$$check FAILED"; touch $(BUILD)/signoff.failed; }; \
 	done
 	! test -e $(BUILD)/signoff.failed || { rm -f $(BUILD)/signoff.failed; echo "make signoff: FAIL"; exit 1; }
