@@ -108,3 +108,13 @@ included once placed, with the ten SRAMs (14,045 um2) left out.
      - 2 router markers (M4 spacing)
      - not recorded
      - input_path.rst
+   * - hand-off views, plain SDC read back in sta
+     - 27aff07 (layout), 135b7fa (hand-off database)
+     - views and readback
+     - +10.7 (readback, func SS)
+     - not measured
+     - +2.1 func; -8.5 shift-mode removal (readback)
+     - n/a
+     - n/a
+     - not measured
+     - views.rst

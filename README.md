@@ -88,10 +88,11 @@ It took 12 minutes on 6 cores from a clean checkout of commit fb0bd0f.
 ## Sign-off
 
 `make signoff` builds every stage that is out of date, from synthesis through routing with its ECO,
-the hand-off database, the GDS and the hand-off views (LEF, Liberty at SS and FF, netlist, SPEF, SDC),
-then runs `signoff run signoff/cfar.toml` and our own checks: fanout on the cloned and hand-off
-databases, the scan shift simulation through all nine chains, SLVT share and utilization of the L,
-the stage slack table, and the four-state reset simulation. The target fails if the command or any
+the hand-off database, the GDS and the hand-off views in build/cfar/views (LEF, Liberty at SS and FF,
+netlist, SPEF, and a plain SDC for each mode), then runs `signoff run signoff/cfar.toml` and our own
+checks: fanout on the cloned and hand-off databases, the scan shift simulation through all nine chains,
+SLVT share and utilization of the L, the stage slack table, the four-state reset simulation, and the
+readback of the plain SDC against sign-off's worst slack (runs/views.rst). The target fails if the command or any
 own check fails. Stages rerun when the content of their inputs changes. From a clean checkout with an
 empty cache the whole chain takes about three hours on 8 cores, most of it in routing.
 
