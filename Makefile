@@ -145,7 +145,7 @@ flow-checks: place
 # Each Liberty view is written in a session with only its corner loaded. The SDC of each mode that the sign-off
 # configuration defines is written with every corner that sign-off times.
 VIEWS := $(BUILD)/views
-VIEW_MODES := $(shell $(PYTHON) -c 'import tomllib; print(" ".join(mode["name"] for mode in tomllib.load(open("signoff/cfar.toml", "rb"))["mode"]))')
+VIEW_MODES = $(shell $(PYTHON) -c 'import tomllib; print(" ".join(mode["name"] for mode in tomllib.load(open("signoff/cfar.toml", "rb"))["mode"]))')
 VIEW_CORNERS := SS TT FF
 KIT_SEQUENTIAL := $(foreach vt,LVT RVT SLVT,$(foreach corner,$(VIEW_CORNERS),$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
 .PHONY: views
@@ -194,6 +194,7 @@ stage-slack: handoff
 SIGNOFF_OUT := build/signoff/cfar
 
 readback: views
+	@test -n "$(VIEW_MODES)" || { echo "READBACK: no modes read from signoff/cfar.toml"; exit 1; }
 	@failed=0; \
 	for mode in $(VIEW_MODES); do \
 	  for corner in $(VIEW_CORNERS); do \
