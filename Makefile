@@ -223,7 +223,6 @@ signoff: gds views
 # These read the hand-off database, its SPEF and the sign-off output as they stand and never start a stage, so they
 # can be run on a database that was built elsewhere. They are not part of make signoff.
 .PHONY: clock-report port-slack
-SIGNOFF_OUT := build/signoff/cfar
 
 clock-report:
 	for corner in SS FF; do \
