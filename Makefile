@@ -165,9 +165,9 @@ views: handoff gds
 	  for mode in $(VIEW_MODES); do \
 	    CFAR_VIEW_MODE=$$mode CFAR_VIEW_CORNERS="$(VIEW_CORNERS)" CFAR_STAGE_INPUT=handoff.odb $(BACKEND_OPENROAD) flow/view_sdc.tcl || exit 1; \
 	  done)
-	$(call stage,view_liberty_ss,$(VIEWS)/cfar.spef flow/view_liberty.tcl $(BUILD)/view_liberty.sdc,$(VIEWS)/cfar_SS.lib, \
+	$(call stage,view_liberty_ss,$(VIEWS)/cfar.spef flow/view_liberty.tcl flow/corner_liberty.tcl $(BUILD)/view_liberty.sdc,$(VIEWS)/cfar_SS.lib, \
 	  CFAR_VIEW_CORNER=SS CFAR_STAGE_INPUT=handoff.odb $(BACKEND_OPENROAD) flow/view_liberty.tcl)
-	$(call stage,view_liberty_ff,$(VIEWS)/cfar.spef flow/view_liberty.tcl $(BUILD)/view_liberty.sdc,$(VIEWS)/cfar_FF.lib, \
+	$(call stage,view_liberty_ff,$(VIEWS)/cfar.spef flow/view_liberty.tcl flow/corner_liberty.tcl $(BUILD)/view_liberty.sdc,$(VIEWS)/cfar_FF.lib, \
 	  CFAR_VIEW_CORNER=FF CFAR_STAGE_INPUT=handoff.odb $(BACKEND_OPENROAD) flow/view_liberty.tcl)
 	ln -f $(BUILD)/handoff.odb $(VIEWS)/cfar.odb
 	ln -f $(BUILD)/final.gds $(VIEWS)/cfar.gds

@@ -1,16 +1,6 @@
-set platform_dir $::env(FLOW_HOME)/platforms/asap7
-source $platform_dir/liberty_suppressions.tcl
-
 # One corner a session, because with both loaded the model takes the slow clock-to-output at the fast corner too.
-# The SRAM has only a typical view, which serves both corners.
 set corner $::env(CFAR_VIEW_CORNER)
-foreach vt {LVT RVT SLVT} {
-  foreach {group stamp} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-    read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${stamp}.lib.gz
-  }
-  read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-}
-read_liberty $platform_dir/lib/NLDM/fakeram_256x128.lib
+source [file join [file dirname [info script]] corner_liberty.tcl]
 set_thread_count $::env(NUM_CORES)
 
 set build $::env(CFAR_BUILD)

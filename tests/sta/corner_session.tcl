@@ -25,15 +25,7 @@ set root [file normalize [file join [file dirname [info script]] .. ..]]
 
 # LIBRARIES
 # The files of flow/corners.tcl, one corner a session as sign-off times them. The SRAM has one typical view.
-set platform_dir $::env(FLOW_HOME)/platforms/asap7
-source $platform_dir/liberty_suppressions.tcl
-foreach vt {LVT RVT SLVT} {
-  foreach {group stamp} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-    read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${stamp}.lib.gz
-  }
-  read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-}
-read_liberty $platform_dir/lib/NLDM/fakeram_256x128.lib
+source [file join $root flow corner_liberty.tcl]
 set_thread_count $::env(NUM_CORES)
 
 # DESIGN, PARASITICS AND CONSTRAINTS
