@@ -148,6 +148,7 @@ module cfar_tb;
   real core_drive = 0.1;
   real hclk_phase = 0.5;
   real hclk_drive = 0.5;
+  real hclk_period = HCLK_PERIOD;
   real watchdog_ns = 100000.0;
   bit verbose = 0;
   int train_span = 33;                         // found from the design by find_train_span
@@ -342,7 +343,7 @@ module cfar_tb;
         #(hclk_phase);
         forever begin
           hclk = ~hclk;
-          #(HCLK_PERIOD / 2.0);
+          #(hclk_period / 2.0);
         end
       end
     join_none
@@ -1942,7 +1943,56 @@ module cfar_tb;
     hclk_cycles(4);
     expect_register(ADDR_STATUS, 32'h3, 32'h0, "core reset in scan mode");
     expect_register(ADDR_SCALE, '1, set.scale, "SCALE kept through a core reset in scan mode");
+
+    // SYNCHRONIZER STATE UNDER SCAN MODE
+    // A reset pin pulsed under scan_mode must leave the synchronizer flops set. scan_mode falls 0.2 ns after
+    // the pin rises, before the next hclk edge, and the transfer sampled at that edge must find the domain
+    // out of reset. A synchronizer that had been cleared would hold its domain in reset for two more edges.
+    poll_enable = 0;
+    bus_acquire();
+    hclk_sync();
+    reset_fall_time = $realtime;
+    hresetn = 1'b0;
+    #(RESET_NS);
+    hresetn = 1'b1;
+    reset_rise_time = $realtime;
+    #(0.2);
     scan_mode = 1'b0;
+    ahb_count = 2;
+    ahb_ops[0] = make_op(1, ADDR_SCALE, 32'h0000_0ACE);
+    ahb_ops[1] = make_op(0, ADDR_SCALE, '0);
+    ahb_run();
+    if (ahb_results[1] !== 32'h0000_0ACE)
+      fail($sformatf("write at the first hclk edge after scan_mode falls, hresetn pulsed in scan mode: SCALE %h",
+                     ahb_results[1]));
+    bus_release();
+    write_settings(set);
+
+    scan_mode = 1'b1;
+    bus_acquire();
+    hclk_sync();
+    reset_fall_time = $realtime;
+    rst_core_n = 1'b0;
+    #(RESET_NS);
+    rst_core_n = 1'b1;
+    reset_rise_time = $realtime;
+    #(0.2);
+    scan_mode = 1'b0;
+    ahb_count = 1;
+    ahb_ops[0] = make_op(1, ADDR_CTRL, CTRL_START);
+    ahb_run();
+    bus_release();
+    model_command(COMMAND_START, set);
+    if (ahb_waits[0] != 0)
+      fail($sformatf("START at the first hclk edge after scan_mode falls, rst_core_n pulsed in scan mode: %0d wait states",
+                     ahb_waits[0]));
+    wait_status(PENDING, 0, "START after a core reset in scan mode");
+    wait_status(ARMED, 1, "START after a core reset in scan mode");
+    poll_enable = 1;
+    core_sync();
+    send_map(set.map_rows);
+    drain_masks();
+    wait_events_settled();
   endtask
 
   task automatic reset_of_kind(int kind);
