@@ -350,9 +350,11 @@ events in flight               lost                            lost
 
 Both resets together return everything to its default. An event is lost when it is raised while the
 core sees the bus reset, or is not yet acknowledged when hresetn falls. The core's view of the bus
-reset ends about two clk_core cycles after hresetn rises, while ``bus_reset`` ends two hclk edges
-after. An event raised in between is kept and reaches STATUS once the bus reset ends, because hclk has
-seen its request low during the reset.
+reset ends at the second clk_core edge after hresetn rises, while ``bus_reset`` ends two hclk edges
+after. A map done is raised at the edge that transfers its tlast beat, so it is lost when that edge is
+the second clk_core edge after the rise or an earlier one, and kept from the third edge on. An event
+raised between the end of the core's view and the end of ``bus_reset`` reaches STATUS once the bus
+reset ends, because hclk has seen its request low during the reset.
 
 ``bus_reset`` ends at the second hclk edge after hresetn rises. AHB transfers whose address phase falls
 in reset are ignored and ``hreadyout`` is high in reset, as listed in *Woolerwater-CFAR interface*.

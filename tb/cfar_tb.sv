@@ -1857,6 +1857,7 @@ module cfar_tb;
   task automatic test_bus_reset();
     settings_t set = make_settings(3, 1, 7, 3, 0, 10);
     settings_t other = make_settings(4, 2, 10, 2, 0, 9);
+    settings_t last_set;
     set.scale = scale_for(set, 1.5);
     other.scale = scale_for(other, 1.5);
     fill_map(NOISE, 10, 3000);
@@ -1918,6 +1919,57 @@ module cfar_tb;
     send_map(other.map_rows);
     drain_masks();
     wait_events_settled();
+
+    // MAP DONE AT THE END OF THE CORE'S VIEW OF THE BUS RESET
+    // The last mask beat of a gapless map leaves at a known edge. With hresetn rising just after two edges
+    // before it, the core still sees the bus reset at that edge and the map done is lost. Rising one edge
+    // earlier, the map done is delivered once bus_reset ends.
+    last_set = make_settings(4, 2, co_max, 1, 0, 9);
+    last_set.scale = scale_for(last_set, 1.5);
+    fill_map(NOISE, 9, 3000);
+    start(last_set);
+    wait_status(PENDING, 0, "START before the timed bus resets");
+    for (int early = 0; early < 2; early++) begin
+      int last_edge;
+      poll_enable = 0;
+      bus_acquire();
+      fork
+        begin
+          core_sync();
+          send_map(9);
+        end
+        begin
+          wait (input_state == IN_MAP && model_row == 8 && model_beat == 240);
+          last_edge = core_edge + 16 + map_bins_lag + LATENCY;
+          wait (core_edge == last_edge - 22 - early);
+          #(0.2 * core_period);
+          reset_fall_time = $realtime;
+          hresetn = 1'b0;
+          wait (core_edge == last_edge - 2 - early);
+          #(0.2 * core_period);
+          hresetn = 1'b1;
+          reset_rise_time = $realtime;
+        end
+      join
+      drain_masks();
+      hclk_cycles(20);
+      ahb_count = 2;
+      ahb_ops[0] = make_op(0, ADDR_STATUS, '0);
+      ahb_ops[1] = make_op(0, ADDR_HIT_COUNT, '0);
+      ahb_run();
+      if (early == 0 && (ahb_results[0][MAP_DONE] !== 1'b0 || ahb_results[1] !== 32'h0))
+        fail($sformatf("map done at the second core edge after hresetn rises: STATUS %h HIT_COUNT %0d, expected lost",
+                       ahb_results[0], ahb_results[1]));
+      if (early == 1 && (ahb_results[0][MAP_DONE] !== 1'b1 || ahb_results[1] !== map_hits))
+        fail($sformatf("map done at the third core edge after hresetn rises: STATUS %h HIT_COUNT %0d, expected %0d",
+                       ahb_results[0], ahb_results[1], map_hits));
+      ahb_count = 1;
+      ahb_ops[0] = make_op(1, ADDR_STATUS, 1 << MAP_DONE);
+      ahb_run();
+      bus_release();
+      write_settings(last_set);
+      poll_enable = 1;
+    end
 
     // SCAN MODE RESET BYPASS
     // With scan_mode high every reset synchronizer follows its pin. The bus reset then ends with
