@@ -2,17 +2,18 @@ Mutants
 =======
 
 ``signoff run signoff/cfar.toml --only mutants`` draws 30 mutants over all modules and 20 more in
-control logic. On commit 8277a0f it passed in 355 s with 4 threads:
+control logic. Commit 1200c7e moved the draw, because the reset synchronizer gained the scan_mode
+term, and on that commit the control draw fell below its bar (run with ``-j 3``, 643 s):
 
 .. list-table::
    :header-rows: 1
 
    * - draw
-     - caught before the new checks
-     - caught after
+     - caught on 1200c7e
+     - caught on 12736e9
      - bar
    * - all
-     - 24 of 30
+     - 28 of 30
      - 28 of 30
      - 26
    * - control
@@ -20,49 +21,128 @@ control logic. On commit 8277a0f it passed in 355 s with 4 threads:
      - 14 of 20
      - 14
 
+The figures after are those of ``--only lock,design,bench,mutants,coverage`` on commit 12736e9, in
+which the mutants check took 694 s and the whole run 697 s with ``-j 3``. Coverage stood at 100% of
+lines and branches, and the bench runs took 22.2 s of processor time in all.
+
 Checks added for survivors
 --------------------------
 
 .. list-table::
    :header-rows: 1
 
-   * - mutant
+   * - draw
+     - mutant
      - change
      - check added, run
-   * - 7
+   * - 8277a0f
+     - 7
      - detection clock gate of the output stage always open
      - the hit-mask outputs must hold still once no map is in flight, all runs
-   * - 12
+   * - 8277a0f
+     - 12
      - the core's view of the bus reset stuck in reset when scan_mode is 1
      - a scan_mode section at the end of bus_reset, where each synchronizer follows its pin
-   * - 18
+   * - 8277a0f
+     - 18
      - one role-select term of the bank ring (step 5, bank 9) stuck at 0
      - three gapless 20-row maps that test beat 0 at every row step, bins_sweep
-   * - 21
+   * - 8277a0f
+     - 21
      - one head-register bit (bit 23 of column 2) stuck at 0
      - a 100-row full-scale map that sets bits 23 and 24 of the table in the low columns,
        extremes_wide
-   * - 110
+   * - 8277a0f
+     - 110
      - the command request falls after one hclk cycle
      - a STOP timed at eight delays around a map's last beat with a START waiting, registers
+   * - 1200c7e
+     - 107
+     - the first stage of the core's bus-reset synchronizer stuck at 1, so the core's view of the
+       bus reset ends one clk_core edge early
+     - a bus reset timed so that hresetn rises just after the second, then the third, clk_core edge
+       before a map's tlast edge. The map done must be lost in the first case and reach STATUS with
+       its hit count in the second (bus_reset)
 
-Each new check was seen to fail on its mutant and to pass without it.
+Each new check was seen to fail on its mutant and to pass without it. For 107 we built the bench on
+the copy of the design that holds the whole draw (``mutants/mutated.v``) and ran ``+test=bus_reset``
+with ``+signoff_mutant=107``::
+
+    BENCH FAIL edge 15623 at 15622.650 ns: map done at the second core edge after hresetn rises:
+    STATUS 00000005 HIT_COUNT 174, expected lost
+
+With no mutant on (``+signoff_mutant=150``) the run passes, also from a start of all ones.
+
+The same run also checks the synchronizers under scan_mode. A reset pin pulsed in scan mode must leave
+both flops of each synchronizer set, so the first transfer after scan_mode falls finds the domain out
+of reset: a SCALE write is taken after an hresetn pulse, and a START takes no wait state after an
+rst_core_n pulse. Built with the synchronizer from before 1200c7e, whose flops the pin clears in scan
+mode, both checks fail::
+
+    BENCH FAIL edge 13375 at 13374.650 ns: write at the first hclk edge after scan_mode falls,
+    hresetn pulsed in scan mode: SCALE 00000000
+    BENCH FAIL edge 13443 at 13442.650 ns: START at the first hclk edge after scan_mode falls,
+    rst_core_n pulsed in scan mode: 1 wait states
 
 Survivors
 ---------
 
-None of these can change an output from legal activity at the ports, so no test can catch them.
+These are the survivors of the draw on 12736e9, which is the draw of 1200c7e less mutant 107.
 
-- 10: the corner unit's clock-gate test enable inverted, so its delay lines shift while idle. A new map
-  refills them long before its first mask beat, and the output stage stays gated.
-- 26: one partial OR of the ``above`` mux at lane 3, bit 30. Bits 25 to 31 of the table reach no
-  output, because every difference downstream keeps 25 bits (D_o, D_g) or 16 bits (R).
-- 90, 96: the map-done hit count loads, or a new request rises, while the previous handshake is
-  still busy. Maps are at least 1,792 cycles apart and a handshake ends within about 30 cycles.
-- 99: the bus side's "request seen low" flag stuck at 1. The core drops its request at the first edge
-  of its reset, and with the 16 ns minimum reset hclk sees it low before its view of the core reset
-  ends.
-- 101, 105, 108: a bank output-register gate, the builder gate and one SRAM chip enable always on.
-  These save power only; the extra loads and reads are never selected.
+The mutant runs simulate a flattened copy of the design, one module ``cfar`` whose internal nets are
+renamed, so only the ports and the SRAM models can show a mutant there. The design check also rejects
+any reference into ``dut`` and any ``bind`` in the bench (a trial reference to
+``dut.core_reset_sync.stage_second`` failed it with ``bench/inside``), and gatesim builds the bench
+with the same defines and plusargs as the RTL runs. The bench therefore watches the ports alone, and
+each survivor below changes no port under the operating conditions of the specification.
 
-Not run: gate-level simulation and coverage.
+- 10: the test enable of the corner unit's clock gate inverted, so its delay lines shift while idle
+  (and, with scan_en high, are gated like the others). The detection gate opens with the map and
+  stays open through the drain, and a new map refills the delay lines long before its first mask
+  beat, so the extra shifts are never used.
+- 25: one partial OR of the ``above`` mux stuck at 0. The draw's text does not give the bit, and the
+  same expression inverted (mutant 20) is caught, so the bit is one that reaches no output. Bits 25
+  to 31 of the table are such bits, because every difference downstream keeps 25 bits (D_o, D_g) or
+  16 bits (R). We did not confirm which bit the mutant sits on.
+- 90, 96: the map-done hit count loads, or a new request rises, while the previous map-done handshake
+  is still busy. Maps are at least 1,792 clk_core cycles apart and the handshake ends within about
+  30, so no map done meets a busy handshake at the specified clocks. With hclk slower than about
+  1.7 MHz a second map can end within one handshake; what the block does then is not specified (see
+  below), so no test is written for it.
+- 99: the hclk side's "request seen low" flag for the map-done request forced set. The flag matters
+  only if the synchronized request is still high at the first hclk edge after hclk's view of the core
+  reset ends. The core drops its request at its first edge in reset and raises no event until a START
+  has been taken, which hclk holds until that view has ended. A reset of the minimum length (4 hclk
+  periods, at whatever rate hclk runs) leaves at least two hclk edges between the drop and the end of
+  the view, also under scan_mode, where the view follows the pin, so the unmutated flag is always set
+  by then.
+- 101: the reset term of one bank output-register gate inverted, so that gate is open outside reset
+  and follows the bank read in reset. The register is reloaded every cycle, and the rotation mux
+  selects a bank's register only in the cycle after that bank was read.
+- 106: bit 1 of the builder drain counter forced set outside reset, so the counter never reaches zero
+  and the builder gate stays open. The builder clears its carry as the first beat of each row enters
+  the prefix stage, and nothing it computes while idle is written, because the bank writes follow the
+  accepted beats.
+- 110: the chip enable of bank 5 always high. The macro then reads at the read address in every
+  cycle, and its output register loads only after a scheduled read, so the extra reads are never
+  selected.
+
+In an earlier draw the same changes stood as 26 (the ``above`` mux at lane 3, bit 30), 105 (the
+builder gate always open) and 108 (one chip enable always on).
+
+Map done with a slow hclk
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We ran two 7-row maps back to back with hclk at 1,000 ns, polling STATUS and HIT_COUNT while they
+ran. The maps ended at 5,593.5 ns with 181 hits and at 7,385.5 ns with 26 hits, the second while the
+first map done's request was still high. STATUS showed MAP_DONE once, and HIT_COUNT read 181 at every
+read up to 91.8 us, so the second map's count never reached the bus. The core holds
+``done_hit_count`` while ``done_request`` is high and sends the queued map done with the held count
+once the first handshake ends. That is not what software expects of HIT_COUNT, so the specification
+does not describe it, and the RTL is unchanged.
+
+Not run
+-------
+
+Gate-level simulation, because this build holds no synthesized or routed netlist. The new checks
+reach no internal net, so they need no guard there.
