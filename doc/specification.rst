@@ -276,6 +276,12 @@ A flag clears only when its own event is acknowledged. A map done cannot recur w
 because maps are at least 7 x 256 = 1,792 cycles apart. Each event reaches STATUS at most 16 hclk
 cycles after its core edge, with both domains out of reset.
 
+The event handshakes set the lowest hclk rate that the block supports. hclk may run slower than its
+timed 250 MHz, down to 10 MHz, and every event then still reaches STATUS with its own hit count,
+because a map-done handshake ends long before the next map can end. Below that rate a second map can
+end while the first map done's handshake is still busy, and its map done is reported with the first
+map's hit count, so a slower hclk is not supported.
+
 Framing errors
 --------------
 
