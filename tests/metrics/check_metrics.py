@@ -6,8 +6,11 @@ import sys
 import odb
 
 SLVT_LIMIT = 35.0
-TARGET_UTILIZATION = 52.0
-UTILIZATION_TOLERANCE = 2.0
+# The frozen outline was sized for 52% of the L core after routing. At the floorplan the netlist has no tree,
+# repair or fill yet, so it must lie below that and not far below.
+ROUTED_UTILIZATION = 52.0
+ROUTED_TOLERANCE = 2.0
+FLOORPLAN_UTILIZATION_FLOOR = 40.0
 
 # Taps stay out of the cell count but count as used area. Fill and decap count in neither.
 TAP = re.compile(r"^TAPCELL_")
@@ -89,12 +92,14 @@ def main():
     detail = (f"{utilization:.1f}% of the L core ({total / dbu ** 2:.0f} of {core / dbu ** 2:.0f} um2: cells "
               f"{used['cells'] / dbu ** 2:.0f}, taps {used['taps'] / dbu ** 2:.0f}, macros {used['macros'] / dbu ** 2:.0f})")
     if at_floorplan:
-        passed = abs(utilization - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE
+        passed = FLOORPLAN_UTILIZATION_FLOOR <= utilization <= ROUTED_UTILIZATION
         print(f"{'PASS' if passed else 'FAIL'} utilization at the floorplan: {detail}, "
-              f"target {TARGET_UTILIZATION:.0f} +- {UTILIZATION_TOLERANCE:.0f}")
-        failures += 0 if passed else 1
+              f"between {FLOORPLAN_UTILIZATION_FLOOR:.0f} and the routed aim of {ROUTED_UTILIZATION:.0f}")
     else:
-        print(f"info utilization: {detail}, judged only at the floorplan")
+        passed = abs(utilization - ROUTED_UTILIZATION) <= ROUTED_TOLERANCE
+        print(f"{'PASS' if passed else 'FAIL'} utilization after routing: {detail}, "
+              f"aim {ROUTED_UTILIZATION:.0f} +- {ROUTED_TOLERANCE:.0f}")
+    failures += 0 if passed else 1
 
     print(f"METRICS {'PASS' if failures == 0 else 'FAIL'}")
     return 1 if failures else 0
