@@ -8,9 +8,10 @@ hand-off database: GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC. Ports 
 defined in *Woolerwater-CFAR interface*, the behaviour behind them in *Woolerwater-CFAR block
 specification*.
 
-The layout at the frozen outline is not routed yet. Figures marked *27aff07* below were measured on
-the third-route layout (commit 27aff07), whose outline (330.48 x 165.24 um) is smaller than the frozen
-one. Each of them comes from a script that is rerun on the released database:
+The figures below were measured on the layout at the frozen outline, whose stages were built from an
+empty folder at commit 1200c7e and signed off at commit eb5c704 with SIGNOFF PASS (run record *Route
+at the frozen outline and its sign-off run*). Each comes from a script that is rerun on the released
+database:
 
 =====================================================  ========================================================
 figures                                                command
@@ -32,31 +33,31 @@ Outline and pins
 The bounding box is W = 2H wide. The north-east notch, 0.4W by 0.5H, is left to the integrator's
 SRAM stack, so the block is an L of 1.6H^2. The outline is frozen at H = 169.56 um and W = 339.12 um.
 
-==================================  ===========================  ===========================
-item                                frozen outline               *27aff07*
-==================================  ===========================  ===========================
-bounding box                        339.12 x 169.56 um           330.48 x 165.24 um
-notch corner (x, y)                 (203.47, 84.78) um           (198.29, 82.62) um
-notch                               135.65 x 84.78 um            132.19 x 82.62 um
-L area                              46,001 um^2                  43,687 um^2
-==================================  ===========================  ===========================
+==================================  ===========================
+item                                frozen outline
+==================================  ===========================
+bounding box                        339.12 x 169.56 um
+notch corner (x, y)                 (203.47, 84.78) um
+notch                               135.65 x 84.78 um
+L area                              46,001 um^2
+==================================  ===========================
 
-The pins of *27aff07*, with the span along the edge (y on the west and notch edges, x on the south
+The pins, with the span along the edge (y on the west and notch edges, x on the south
 edge):
 
 ============================  ====================  ======  ====  ================
 interface                     edge                  layers  pins  span, um
 ============================  ====================  ======  ====  ================
-``s_axis_*``                  notch, vertical edge  M4 M6   68    83.71 to 96.61
-``m_axis_*``                  south                 M5 M7   26    261.89 to 266.72
-``clk_core``, ``rst_core_n``  south                 M5 M7   2     165.22 to 165.47
-``hclk``, ``hresetn``         west                  M4 M6   2     33.22 to 39.97
-AHB-Lite                      west                  M4 M6   86    30.91 to 47.65
-``scan_*``                    west                  M4 M6   20    47.81 to 51.49
+``s_axis_*``                  notch, vertical edge  M4 M6   68    85.87 to 98.72
+``m_axis_*``                  south                 M5 M7   26    268.80 to 273.63
+``clk_core``, ``rst_core_n``  south                 M5 M7   2     169.54 to 169.76
+``hclk``, ``hresetn``         west                  M4 M6   2     34.32 to 41.06
+AHB-Lite                      west                  M4 M6   86    32.02 to 48.74
+``scan_*``                    west                  M4 M6   20    48.91 to 52.58
 ============================  ====================  ======  ====  ================
 
 Pins alternate between the two layers of their edge at a 0.192 um step. The floorplan stage places
-them by rule, so on the frozen outline they move with it: ``s_axis`` starts 1.08 um above the notch
+them by rule: ``s_axis`` starts 1.08 um above the notch
 corner, ``m_axis`` is centred at 0.8W, ``clk_core`` and ``rst_core_n`` start at 0.5W, and the west
 group is centred at 0.25H.
 
@@ -81,7 +82,7 @@ in every 21.6 um, with VDD at y = 5.4 um and VSS at y = 16.2 um plus multiples o
 fed as an ideal supply at every crossing of such a strap with an M7 pin of its net. ``make ir-sources``
 writes those points into signoff/cfar.power.toml from the floorplan database.
 
-.. list-table:: *27aff07*, static drop on the bench workload at 1 GHz (106.4 mW, 4 mW per SRAM added)
+.. list-table:: Static drop on the bench workload at 1 GHz (106.9 mW, 4 mW per SRAM added)
    :header-rows: 1
 
    * - rail
@@ -90,20 +91,19 @@ writes those points into signoff/cfar.power.toml from the floorplan database.
      - worst drop
      - share of 0.7 V
    * - VDD
-     - 30
-     - 192
-     - 6.24 mV
-     - 0.89%
+     - 31
+     - 200
+     - 5.68 mV
+     - 0.81%
    * - VSS
      - 31
-     - 178
-     - 7.60 mV
-     - 1.09%
+     - 200
+     - 6.70 mV
+     - 0.96%
 
 The limit of the specification is 2% per rail for the block. The drops of the levels add, so the
 chip's budget must hold its own drop at the feed points plus these figures. The SRAM power is an
-estimate, so both drops are estimates too. Note that signoff/cfar.power.toml still holds the feed
-points of the 27aff07 outline and must be written again from the frozen floorplan.
+estimate, so both drops are estimates too.
 
 Clocks
 ------
@@ -113,7 +113,7 @@ clk_core. The table gives the insertion delay from the clock port to every
 register and SRAM clock pin, in func mode with propagated clocks and the routed parasitics. Each sink
 takes the midpoint of its early and late arrival, which is the arrival without the 5% derates.
 
-.. list-table:: *27aff07*, insertion delay in ps
+.. list-table:: Insertion delay in ps
    :header-rows: 1
 
    * - clock
@@ -126,41 +126,41 @@ takes the midpoint of its early and late arrival, which is the arrival without t
      - port slew
    * - clk_core
      - SS
-     - 10,220 + 10
-     - 296.2
-     - 349.4
-     - 448.9
-     - 152.7
-     - 45.8
+     - 10,219 + 10
+     - 306.9
+     - 351.4
+     - 483.0
+     - 176.2
+     - 45.9
    * - clk_core
      - FF
-     - 10,220 + 10
-     - 178.4
-     - 210.6
-     - 292.9
-     - 114.5
-     - 22.0
+     - 10,219 + 10
+     - 183.0
+     - 211.7
+     - 314.0
+     - 131.0
+     - 22.1
    * - hclk
      - SS
      - 151
-     - 136.0
-     - 146.2
-     - 150.6
-     - 14.5
-     - 29.9
+     - 136.9
+     - 147.3
+     - 152.4
+     - 15.5
+     - 31.2
    * - hclk
      - FF
      - 151
-     - 79.6
-     - 83.4
-     - 86.0
-     - 6.4
-     - 14.8
+     - 80.0
+     - 84.2
+     - 87.2
+     - 7.2
+     - 15.4
 
-The latest clk_core sinks are the SRAM clock pins. Skew is the spread between the earliest and the
-latest sink. Every port budget counts from the mean arrival at the registers, so the top must balance
-its clock at our clock port to the mean insertion delay (349.4 ps at SS, 210.6 ps at FF on clk_core)
-and not to the minimum or the maximum.
+The latest clk_core sink is a flop of ``bank_read_mux.above`` (483.0 ps at SS). Skew is the spread
+between the earliest and the latest sink. Every port budget counts from the mean arrival at the
+registers, so the top must balance its clock at our clock port to the mean insertion delay (351.4 ps
+at SS, 211.7 ps at FF on clk_core) and not to the minimum or the maximum.
 
 Each clock port is timed with a BUFx4_ASAP7_75t_R driver, as every input, and the port slew above is
 that driver's slew into the port's net. The top's clock driver must give a slew no slower than this
@@ -237,7 +237,7 @@ Scan
 Flops are SDFH scan flops stitched by location, with chains that never mix clock domains. SDFH has
 only QN, so data inverts from flop to flop along a chain.
 
-.. list-table:: *27aff07*, chains
+.. list-table:: Chains
    :header-rows: 1
 
    * - chain (``scan_in``/``scan_out`` bit)
@@ -245,7 +245,7 @@ only QN, so data inverts from flop to flop along a chain.
      - flops
    * - 0 to 7
      - clk_core
-     - 1374, 1346, 1213, 1274, 1356, 1223, 1215, 1215 (10,216)
+     - 1333, 1386, 1213, 1295, 1333, 1226, 1216, 1213 (10,215)
    * - 8
      - hclk
      - 147
@@ -256,9 +256,10 @@ only QN, so data inverts from flop to flop along a chain.
 - In func mode both must be 0. The SDC holds them there by case analysis.
 - The eight reset synchronizer flops (two in each of ``core_reset_sync``, ``core_bus_reset_sync``,
   ``bus_reset_sync`` and ``bus_core_reset_sync``) are not on a chain, because no ASAP7 scan flop has an
-  asynchronous reset. They are the only flops off the chains (item ``full_scan`` of signoff/pending).
+  asynchronous reset and a chain must not end on a synchronizer's first stage. They are the only flops
+  off the chains (item ``full_scan`` of signoff/pending). Their faults are not testable by scan.
 - The shift simulation of the hand-off netlist flushes 256 bits through each of the nine chains
-  (``make scan-shift``). It passed on *27aff07*. Capture patterns were not generated.
+  (``make scan-shift``). It passed on the released layout. Capture patterns were not generated.
 
 Timing views
 ------------
@@ -279,8 +280,11 @@ Timing views
    * - port driver and load
      - BUFx4_ASAP7_75t_R on every input, 5 fF on every output
    * - Liberty views
-     - cfar_SS.lib and cfar_FF.lib, each written in a session with only its corner loaded, from
-       constraints/cfar_views.sdc (the func SDC with the clock ports' driving cell removed)
+     - cfar_SS.lib and cfar_FF.lib, each written in a session with only its corner loaded, from the
+       plain func SDC without driving cells on the clock ports (flow/view_sdc.tcl)
+   * - SDC
+     - cfar_func.sdc and cfar_shift.sdc, plain SDC with literal values, read back in a fresh OpenSTA
+       session against sign-off's worst slack (``make readback``)
 
 The fakeram_256x128 Liberty is one typical view that serves both corners, which is why it gets the
 doubled derate. Every figure that rests on it is an estimate: paths launched or captured at the SRAMs
@@ -296,7 +300,7 @@ the minimum input and output delay. Output groups are taken from the sign-off ru
 input port only where it starts an endpoint's worst path, so input groups come from our own session
 with the same SDC, SPEF and corner, which matches sign-off on every output group.
 
-.. list-table:: *27aff07*, worst slack in func mode, ps
+.. list-table:: Worst slack in func mode, ps
    :header-rows: 1
 
    * - port group
@@ -304,35 +308,40 @@ with the same SDC, SPEF and corner, which matches sign-off on every output group
      - hold, SS
      - hold, FF
    * - ``s_axis`` inputs
-     - +13.8
-     - +54.3
-     - +4.5
+     - +60.4
+     - +59.2
+     - +9.5
    * - ``s_axis_tready``
-     - +175.3
-     - +302.4
-     - +168.2
+     - +116.9
+     - +293.7
+     - +153.9
    * - ``m_axis`` outputs
-     - +99.3
-     - +113.5
-     - +61.3
+     - +72.1
+     - +97.2
+     - +51.8
    * - AHB inputs
-     - +1,774.5
-     - +34.4
-     - +7.9
+     - +1,765.5
+     - +34.7
+     - +7.8
    * - AHB outputs
-     - +1,594.8
-     - +119.9
-     - +55.9
+     - +1,615.7
+     - +116.8
+     - +55.6
 
 The worst setup paths of ``s_axis_tready`` and ``m_axis_tvalid`` start at ``core_reset_sync``, whose
 output holds both low in reset.
 
 For the top's flat timing the hold margin at FF is the table's hold column on top of the 8 ps hold
 uncertainty. An input changes at the earliest at the mean clock arrival (0 ps minimum input delay),
-and the ``s_axis`` inputs then have 4.5 ps and the AHB inputs 7.9 ps to spare. The top's launch flops
+and the ``s_axis`` inputs then have 9.5 ps and the AHB inputs 7.8 ps to spare. The top's launch flops
 must therefore not clock earlier than our mean arrival by more than that, so its clock at our port
-must be balanced to the mean insertion delay above. The outputs change at least 55.9 ps after the mean
+must be balanced to the mean insertion delay above. The outputs change at least 51.8 ps after the mean
 arrival at FF, which is the hold the receiving flops can take.
+
+Inside the block the worst hold at FF is +4.3 ps, on a scan path between neighbouring flops of one
+output register. A flat top on this kit has read a block's internal hold 4 to 6 ps worse than the
+block alone, so the top's flat timing can show small internal hold misses that the top must repair or
+that need one more ECO round of the block.
 
 What was not checked
 --------------------
@@ -342,5 +351,5 @@ What was not checked
   above.
 - Crosstalk and dynamic IR drop, which the installed tools do not analyse.
 - The Liberty views against the layout. Sign-off does not judge them.
-- Every figure on the frozen outline, whose layout is not routed yet.
+- A release run (``make signoff`` from a clean checkout with an empty build folder at the release commit).
 - The latency on each of the 828 window settings. 143 of them were simulated.

@@ -118,3 +118,13 @@ included once placed, with the ten SRAMs (14,045 um2) left out.
      - n/a
      - not measured
      - views.rst
+   * - frozen outline from an empty build folder, then make signoff
+     - 1200c7e (stages), eb5c704 (sign-off)
+     - signoff run, every check; SIGNOFF PASS
+     - +13.6 (sign-off)
+     - 0
+     - +4.3 func and shift (FF)
+     - 0
+     - PASS (116 windows), 0 router markers
+     - 8,538 (sign-off)
+     - frozen_route.rst, views.rst

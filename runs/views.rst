@@ -116,12 +116,32 @@ timer, and its models had clock-to-output arcs longer than the new ones by a med
 SS and 5 ps at FF (at most 11.9 and 6.2 ps), with the same setup and hold arcs. Each corner is still
 written in a session of its own.
 
+On the frozen outline
+---------------------
+
+``make signoff`` wrote the views again on the layout of runs/frozen_route.rst (sign-off at commit
+eb5c704) and ran the readback after the sign-off command. The LEF gives a 339.12 x 169.56 um box with
+the notch of 135.65 x 84.78 um free. In ps:
+
+=====  ======  =========  =============  ==========  ========  =============  ==========
+mode   corner  setup      sign-off       difference  hold      sign-off       difference
+=====  ======  =========  =============  ==========  ========  =============  ==========
+func   SS      13.557     13.557         +0.000      16.069    15.280         +0.789
+func   TT      158.532    159.900        -1.368      10.118    10.118         -0.000
+func   FF      211.422    211.857        -0.435      4.269     4.269          -0.000
+shift  SS      1168.275   1166.004       +2.271      16.069    15.280         +0.789
+shift  TT      1408.964   1407.596       +1.368      10.118    10.118         -0.000
+shift  FF      1543.203   1542.768       +0.435      4.269     4.269          -0.000
+=====  ======  =========  =============  ==========  ========  =============  ==========
+
+Every mode and corner is within 2.3 ps of sign-off. The shift mode has no removal arc on this layout.
+
 Not checked
 -----------
 
-- ``make views`` ran on a copy of the hand-off database with ``-o handoff -o gds``, so the stages
-  before it and the GDS were not rebuilt. ``make signoff`` was not run, and the readback was compared
-  with the stored sign-off output of this layout.
+- On the third route, ``make views`` ran on a copy of the hand-off database with ``-o handoff -o gds``,
+  and the readback was compared with the stored sign-off output of that layout. On the frozen outline
+  it ran inside ``make signoff``.
 - The plain SDC was read back only in OpenSTA. Its standard form rests on the list of commands in
   flow/view_sdc.tcl, not on a second timer.
 - The Liberty models were not read into a top level or compared with flat timing. TT has no model.

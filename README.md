@@ -9,54 +9,56 @@ the beat that completes its windows. It is hardened as one flat ASAP7 block, top
 
 ![Routed cfar: SRAM row in the west arm, flops coloured by unit](runs/routed.png)
 
-The picture is the routed database of the third route (runs/third_route.rst), drawn by flow/picture.py.
+The picture is the routed hand-off database of the route at the frozen outline (runs/frozen_route.rst),
+drawn by flow/picture.py.
 
 ## Status
 
-The design is not signed off. The whole flow now runs from a clean checkout to a routed, filled GDS,
-and `make signoff` has run once on it, from a fresh clone of commit 135b7fa whose stages were all up to
-date by content (runs/signoff_run.rst). The verdict was SIGNOFF OPEN: 25 checks passed, and two are open
-on their signoff/pending rows. Shift-mode removal of a reset synchronizer misses by 4.4 to 8.8 ps, and six
-flops of the head register see 108.7 ps of clock-pin slew at TT (limit 60 ps). The layout figures below
-come from that run, on the layout of commit 27aff07 (RTL of commit 32dae35).
-
-Commit 27aff07 reaches setup with useful skew on the s_axis input paths. Commit 7d5ebe4 changes the RTL
-and the placement constraints so that those paths meet timing without it (runs/input_path.rst): after
-repair on global routes it has +5.3 ps of setup where 27aff07 had -36.6 ps, and +8.9 ps after detailed
-routing, before the ECO, where 27aff07 had -15.4 ps. Commits a3bca70 and e517b76 fix the two open misses
-in the flow. None of these has been through the ECO and a sign-off run yet.
+The design is signed off at its targets: `make signoff` gave SIGNOFF PASS (27 checks passed, the rest
+not applicable) and every own check passed, on a layout built from an empty build folder at commit
+1200c7e (runs/frozen_route.rst). The figures below come from that layout and from the sign-off run at
+commit eb5c704, which differs from 1200c7e only in files that no stage before the views reads (bench,
+specification, pending rows, IR feed points, view scripts and documents). A `make signoff` from a clean
+checkout of the final commit with an empty build folder has not been run yet, so the release run is
+still to come. The RTL is frozen at the RTL of 1200c7e, whose one change since the freeze candidate
+holds the reset synchronizers' own reset inactive under scan_mode (reason: the pending row of the
+shift-mode removal miss).
 
 | target | limit | measured | from |
 |---|---|---|---|
-| clock clk_core, setup at SS with OCV, extracted | 1.0 ns, no negative slack | +10.7 ps (func); shift +1.05 ns | runs/signoff_run.rst |
-| hold at every corner | no negative slack | func +2.1 ps (FF); shift-mode removal -4.4 ps (SS), -8.8 ps (FF) | runs/signoff_run.rst |
-| s_axis input and output delay | 380 ps | inputs setup +13.8 ps at SS, hold +54.3 ps at SS and +4.5 ps at FF. s_axis_tready +175.3, +302.4 and +168.2 ps | make port-slack, third route |
-| m_axis output delay | 520 ps | setup +99.3 ps at SS, hold +113.5 ps at SS and +61.3 ps at FF | make port-slack, third route |
-| AHB-Lite input and output delay | 1.8 ns | inputs setup +1.77 ns, hold +34.4 and +7.9 ps. Outputs +1.59 ns, +119.9 and +55.9 ps | make port-slack, third route |
-| port registers against the mean clock arrival | 50 ps (5% of the period) | +41.7 ps at SS (flow's extraction); sign-off item passes | runs/third_route.rst |
-| clock-pin slew at TT | 60 ps | 108.7 ps on 6 of 10,371 pins | runs/signoff_run.rst |
-| latency, one fixed value | at most 14 cycles | 14 on every mask beat of all 12 bench runs | bench |
-| mutants and coverage | 26 of 30, 14 of 20; 90% | pass; 100% of lines and branches | runs/mutants.rst, sign-off |
-| cycles per 512-row map | at most 138,888 | 131,092 | bench, test=workload |
-| fanout of datapath flops | at most 24 sinks | none over 24 on the hand-off database | runs/signoff_run.rst |
-| SLVT share | at most 35% of cells | 6.8% of 52,215 routed cells | runs/signoff_run.rst |
-| static IR drop, fed where the chip's M8 straps cross the M7 pins | 2% per rail | 0.89% VDD, 1.09% VSS | runs/signoff_run.rst |
-| power at 1 GHz on the bench workload | (reported) | 106.4 mW, 4 mW per SRAM added | runs/signoff_run.rst |
-| size | about 50,000 placed cells | 52,215 cells and 6,237 taps after routing; 44,071 after synthesis | runs/third_route.rst |
-| outline | L, W = 2H, notch 0.4W x 0.5H | 330.48 x 165.24 um now, 54.6% of the L core after routing | runs/signoff_run.rst |
+| clock clk_core, setup at SS with OCV, extracted | 1.0 ns, no negative slack | +13.6 ps (func); shift +5.03 ns | sign-off, runs/frozen_route.rst |
+| hold at every corner, both modes | no negative slack | +4.3 ps at FF, +15.3 ps at SS, +10.1 ps at TT, in func and shift | sign-off |
+| recovery and removal | no negative slack | recovery +906 ps at SS; no removal arc in shift mode | sign-off |
+| s_axis inputs | 380 ps budget | setup +60.4 ps at SS; hold +59.2 ps at SS, +9.5 ps at FF | make port-slack |
+| s_axis_tready | 380 ps budget | setup +116.9 ps at SS; hold +293.7 ps at SS, +153.9 ps at FF | make port-slack |
+| m_axis outputs | 520 ps budget | setup +72.1 ps at SS; hold +97.2 ps at SS, +51.8 ps at FF | make port-slack |
+| AHB-Lite inputs | 1.8 ns budget | setup +1.77 ns at SS; hold +34.7 ps at SS, +7.8 ps at FF | make port-slack |
+| AHB-Lite outputs | 1.8 ns budget | setup +1.62 ns at SS; hold +116.8 ps at SS, +55.6 ps at FF | make port-slack |
+| port registers against the mean clock arrival | 50 ps (5% of the period) | 36.7 ps at SS, 0 of 226 registers over | sign-off |
+| clock-pin slew at TT | 60 ps | 39.2 ps, 0 of 10,370 pins over | sign-off |
+| latency, one fixed value | at most 14 cycles | 14 on every mask beat, spread 0 | sign-off bench |
+| mutants and coverage | 26 of 30, 14 of 20; 90% | 28 of 30, 14 of 20; 100% of lines and branches | sign-off, runs/mutants.rst |
+| cycles per 512-row map | at most 138,888 | 131,092 | sign-off bench, test=workload |
+| fanout of datapath flops | at most 24 sinks | none over 24 after cloning (159 flops, 506 copies) and on the hand-off database | make check-fanout |
+| SLVT share | at most 35% of cells | 6.2% of 52,869 routed cells | make metrics |
+| static IR drop, fed where the chip's M8 straps cross the M7 pins | 2% per rail | 0.81% VDD, 0.96% VSS | sign-off |
+| power at 1 GHz on the bench workload | (reported) | 106.9 mW at TT, SRAMs estimated | sign-off |
+| size | about 50,000 placed cells | 52,869 cells and 6,237 taps after routing; 44,075 after synthesis | make metrics, sign-off |
+| outline | L, W = 2H, notch 0.4W x 0.5H; die 57,500 to 57,502 um2 | 339.12 x 169.56 um, 57,501 um2; 52.0% of the L core after routing | sign-off goals, make metrics |
 
-Open items stand in signoff/pending with their figures.
+Hold at FF is 0.7 ps short of the +5 ps that we aim at for the chip's flat timing. This is an aim, not a
+limit. The port figures are func mode, where sign-off lists the output groups and our own session, on
+the same SDC and SPEF, gives the input groups (tests/ports/port_slack.tcl). Figures that rest on the
+SRAM's typical-only view are estimates. signoff/pending holds the one open item, `full_scan`: the
+eight reset synchronizer flops are kept off the scan chains, with the reason and its cost.
 
-### Outline for RTL freeze
+### Outline
 
-After routing, 8,483.5 um2 of cells, 181.9 um2 of taps and 14,044.8 um2 of macros fill 54.6% of the L
-core of the present outline. At 52% of the L core, with the floorplan's 2.16 um margin and heights on
-the 1.08 um grid, the outline is H = 169.56 um and W = 339.12 um, a bounding box of 57,501 um2 and an L
-of 46,001 um2. The west arm is then 203.47 um long, which holds the 192.2 um macro row with its five
-5 um channels; the south arm is 84.78 um high; and the 68 s_axis pins (13.1 um) fit on the notch edge,
-the 26 m_axis pins on the south edge and the AHB and scan pins on the west edge, as now. These figures
-come from the third route; the floorplan stage computes the outline from the synthesized netlist, and
-that netlist becomes the routed area given here only after the tree, repair and the ECO.
+The outline is frozen at H = 169.56 um and W = 339.12 um, a bounding box of 57,501 um2 and an L of
+46,001 um2. It was sized from the third route's routed area at 52% of the L core with the floorplan's
+2.16 um margin and heights on the 1.08 um grid. flow/floorplan.tcl builds it from these fixed numbers,
+and the floorplan check in CI holds it. At the floorplan the netlist fills 49.2% of the L core, and
+after routing 52.0%.
 
 ## Tools
 
@@ -79,11 +81,11 @@ tools are installed, and calls it. `make ci` runs:
   detailed placement, then `flow/check_placed.tcl` (no unconstrained endpoint, no SDC name that matches
   nothing, legal macros, every supply pin connected)
 - `signoff run signoff/cfar.toml --early build/cfar/placed.odb`
-- `tests/floorplan/check_floorplan.py` (utilization on the L, the notch kept empty, pin sides, macro
-  orientation, scan chains, routing layers)
+- `tests/floorplan/check_floorplan.py` (the frozen outline, utilization on the L, the notch kept empty,
+  pin sides, macro orientation, scan chains, routing layers)
 - the reference model's self-test and the four-state reset simulation (tests/reset_x)
 
-It took 12 minutes on 6 cores from a clean checkout of commit fb0bd0f.
+It took 11 minutes on 7 cores from a clean checkout of commit 48c0844.
 
 ## Sign-off
 
@@ -94,7 +96,8 @@ checks: fanout on the cloned and hand-off databases, the scan shift simulation t
 SLVT share and utilization of the L, the stage slack table, the four-state reset simulation, and the
 readback of the plain SDC against sign-off's worst slack (runs/views.rst). The target fails if the command or any
 own check fails. Stages rerun when the content of their inputs changes. From a clean checkout with an
-empty cache the whole chain takes about three hours on 8 cores, most of it in routing.
+empty build folder the whole chain took 3 hours on cores 0 to 7 for runs/frozen_route.rst, 131 minutes of it in
+routing.
 
 ## Layout of the tree
 
