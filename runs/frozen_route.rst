@@ -137,7 +137,15 @@ Sign-off figures
      - 57,501 um2 (goal 57,500 to 57,502)
 
 Hold at FF stays 0.7 ps short of the +5 ps that the top's flat timing is expected to need. The
-thinnest hold paths are scan paths (SI pins) between neighbouring flops of one output register.
+thinnest hold paths are scan paths (SI pins) between neighbouring flops of one output register. The
+ECO's hold repair ended at +8.0 ps on its own view, which takes the routed parasitics for old nets and
+global-route estimates for the nets of its new buffers::
+
+    final |       0 |      64 |            0 |    +0.1% |   8.006 |   0.000 | table_builder.head[0].word_register[53]$_DFF_P_/SI
+
+so the routed wires of those nets took the 3.7 ps. A second ECO round on re-extracted parasitics would
+close that gap, and it has not been run. Its summary also counts 64 hold buffers where the netlist
+comparison finds 218 (222 new buffers, 4 of them for slew), the same shortfall as on the third route.
 
 Own checks on the same database: fanout (no datapath flop over 24 sinks on the cloned and the hand-off
 database), scan shift (256 bits through each of the 9 chains), metrics (SLVT 6.2% routed, utilization
