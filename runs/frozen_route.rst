@@ -147,6 +147,11 @@ so the routed wires of those nets took the 3.7 ps. A second ECO round on re-extr
 close that gap, and it has not been run. Its summary also counts 64 hold buffers where the netlist
 comparison finds 218 (222 new buffers, 4 of them for slew), the same shortfall as on the third route.
 
+Register cloning found 159 datapath flops over 24 sinks in the placed database, the largest
+``window_unit.hit_lane[0].scale_low[15]`` with 342, and added 506 copies. The largest datapath fanout
+left is 24 sinks, on the cloned and on the hand-off database (tests/fanout/check_fanout.tcl, which
+fails on the placed database as it should).
+
 Own checks on the same database: fanout (no datapath flop over 24 sinks on the cloned and the hand-off
 database), scan shift (256 bits through each of the 9 chains), metrics (SLVT 6.2% routed, utilization
 52.0%), stage slack (every register in a stage, thinnest the corner tap selects at +13.6 ps) and the

@@ -46,6 +46,7 @@ proc count_sinks {net} {
 # FLOP OUTPUTS
 set flops 0
 set over {}
+set largest {0 none}
 set kept_out {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -69,6 +70,9 @@ foreach inst [$block getInsts] {
     if {$sinks > $limit} {
       lappend over [list $sinks $direct $name $pin $reason]
     }
+    if {$reason eq "" && $sinks > [lindex $largest 0]} {
+      set largest [list $sinks $name/$pin]
+    }
   }
 }
 if {$flops == 0} {
@@ -77,6 +81,7 @@ if {$flops == 0} {
 
 # REPORT
 puts "checked $flops flops against a limit of $limit sinks"
+puts "largest datapath fanout: [lindex $largest 0] sinks at [lindex $largest 1]"
 foreach entry $kept_out {
   puts "not datapath: [lindex $entry 0] ([lindex $entry 1])"
 }
