@@ -14,13 +14,17 @@ drawn by flow/picture.py.
 
 ## Status
 
-The design is signed off at its targets: `make signoff` gave SIGNOFF PASS (27 checks passed, the rest
-not applicable) and every own check passed, on a layout built from an empty build folder at commit
-1200c7e (runs/frozen_route.rst). The figures below come from that layout and from the sign-off run at
-commit eb5c704, which differs from 1200c7e only in files that no stage before the views reads (bench,
-specification, pending rows, IR feed points, view scripts and documents). A `make signoff` from a clean
-checkout of the final commit with an empty build folder has not been run yet, so the release run is
-still to come. The RTL is frozen at the RTL of 1200c7e, whose one change since the freeze candidate
+The layout at the frozen outline passes sign-off: `make signoff` gave SIGNOFF PASS (27 checks passed,
+the rest not applicable) and every own check passed (runs/frozen_route.rst). Its stages were built from
+an empty build folder in a clean checkout of commit 1200c7e, and the passing sign-off run was made at
+commit eb5c704 in the same folder, which differs from 1200c7e only in files that no stage before the
+views reads (bench, specification, pending rows, IR feed points, view scripts and documents). The first
+sign-off run at 1200c7e had failed only on the two pending rows that nothing failed under any more and
+on the control mutant draw of the older bench, and our metrics script had still judged the
+floorplan against 52 +- 2%. A single `make signoff` from a clean checkout with an
+empty build folder at one commit has not given the verdict yet, so the design is not yet signed off
+in that sense, and that run is the release run still to come. The figures below come from this layout
+and the run at eb5c704. The RTL is frozen at the RTL of 1200c7e, whose one change since the freeze candidate
 holds the reset synchronizers' own reset inactive under scan_mode (reason: the pending row of the
 shift-mode removal miss).
 
