@@ -17,7 +17,7 @@ over from one ``repair_timing`` call to the next.
 
 We compared the netlists of the routed database before the ECO and of the final database after it
 (fill cells left out), cell by cell and pin by pin. The comparison is now part of flow/eco.tcl, which
-writes it to ``reports/eco_changes.rpt`` and routes again every net on a changed pin.
+writes it to ``build/cfar/reports/eco_changes.rpt`` and routes again every net on a changed pin.
 
 .. list-table::
    :header-rows: 1
@@ -50,8 +50,9 @@ writes it to ``reports/eco_changes.rpt`` and routes again every net on a changed
      - not given
      - 76
 
-So the ECO did only what it was meant to. The hold count in the summary is also short of what was
+The comparison shows no removal, clone or pin swap. The hold count in the summary is also short of what was
 inserted (18 against 60 cells named ``hold*``); we did not trace why. The ECO's log figures are
-therefore not used in records, and ``reports/eco_changes.rpt`` is. The 137 nets that the ECO routed again
+therefore not used in records, and ``build/cfar/reports/eco_changes.rpt`` is. The 137 nets that the ECO
+routed again
 on the third route were chosen from moved or resized cells only; the ECO now adds the nets of every
 kept cell with a changed pin, which gave 288 nets on the same comparison.

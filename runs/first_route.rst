@@ -47,8 +47,8 @@ both corners for hold)::
 
 Two misses show here already. The clock-pin slew of the 128-flop gated groups (bank output registers,
 head register) is above signoff's 60 ps at typical, and the registers beside the SRAMs on port paths
-(``write_bank_2``, ``write_index``, ``beat_index``) arrive about 59 ps after the mean, above the 30 ps of
-the plan. Both come from the gated leaves near the SRAM row; splitting those leaf nets after the tree is
+(``write_bank_2``, ``write_index``, ``beat_index``) arrive about 59 ps after the mean, above the 30 ps
+aimed at then. Both come from the gated leaves near the SRAM row; splitting those leaf nets after the tree is
 the next change to try. A trial with ``-sink_clustering_size 12 -sink_clustering_max_diameter 20``
 made the tree much worse (344 ps of arrival at SS) and was dropped.
 
@@ -115,8 +115,9 @@ loaded, SS for setup)::
 
 The worst setup paths end at the copies that cloning made of the corner tap selects
 (``corner_tap[3].tap_lane[1].tap_half[1].select[10]`` copies 2 to 4), whose D nets now run to clusters
-across the corner unit; the table builder's S(w) = R + above misses by 4.3 ps (runs/stage_slack.rst).
-The per-stage table is in runs/stage_slack.rst. Hold misses by 3.5 ps on scan-input paths. The next
+across the corner unit; the table builder's S(w) = R + above misses by 4.3 ps.
+The per-stage table of this route was not kept, since the stage slack table now holds the latest
+layout's. Hold misses by 3.5 ps on scan-input paths. The next
 round is an ECO on this database (setup repair of the select copies, hold on the SI paths), together
 with the clock-pin slew and port-register arrival fixes above.
 

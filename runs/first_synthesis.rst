@@ -31,9 +31,9 @@ From the synthesis statistics (TRAIN_SPAN 49)::
        Chip area for module '\cfar': 20334.246420
 
 The training span moves only the delay lines, the corner taps and the OUTER_BINS field, about 2,300
-cells over the whole range. Even at 49 the netlist stays below the planned 50,000 cells, so we set
-TRAIN_SPAN to 49, the value nearest the plan, and add no logic to reach the figure. The placed count at
-49 is 42,471 cells plus 6,237 taps (the placement record). The plan's estimate of about 40,000 logic cells
+cells over the whole range. Even at 49 the netlist stays below the target of about 50,000 cells. We set TRAIN_SPAN to
+49, the value nearest the target, and add no logic to reach the figure. The placed count at
+49 is 42,471 cells plus 6,237 taps (the placement record). The architecture estimate of about 40,000 logic cells
 (rotation mux, tap muxes, four 25 x 16 multipliers, adders) is above what synthesis gives. We have not
 broken the difference down by unit.
 

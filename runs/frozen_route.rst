@@ -49,7 +49,7 @@ Changes that this route tested
 - The input-path fix of commit 7d5ebe4 (runs/input_path.rst) and a 25 ps hold margin in shift mode
   (commit e517b76).
 - Hold is repaired to 8 ps on global routes and in the ECO (5 and 4 ps before). The ECO writes
-  ``reports/eco_changes.rpt`` from a netlist comparison and routes every net on a changed pin
+  ``build/cfar/reports/eco_changes.rpt`` from a netlist comparison and routes every net on a changed pin
   (runs/eco_changes.rst).
 
 Flow figures
@@ -67,28 +67,28 @@ The flow's own timing (OpenROAD, SS and FF loaded together, scan_en free for hol
    * - after the tree and its repair
      - +8.4
      - +4.6
-     - not recorded
+     - -1.2 setup, +6.1 hold
    * - global route, before repair
      - -26.2
      - -21.9
-     - not recorded
+     - -38.0 setup, -25.6 hold
    * - global route, after repair
      - +5.6
      - +3.9
-     - -36.6 setup
+     - -36.6 setup, +5.0 hold
    * - detailed route, before the ECO
      - +13.5
      - -2.0
-     - -15.4 setup
+     - -15.4 setup, -8.3 hold
    * - after the ECO and fill
      - +13.6
      - +4.3
-     - +10.7 setup, +2.1 hold (sign-off)
+     - +4.5 setup, +3.0 hold
 
 Global routing had no overflow on any layer (M2 21.8%, M3 22.6%, M4 17.6% used). Detailed routing
-ended with 0 violations after its iterations, and the ECO inserted 222 hold buffers, moved 320 kept
+ended with 0 violations after its iterations, and the ECO inserted 222 buffers (218 for hold, 4 for slew), moved 320 kept
 cells' pins to new nets, and routed 1,124 nets again in 34 minutes, ending with 0 violations. Peak
-memory was 26.5 GB. The repairs made no removal, clone or pin swap (``reports/eco_changes.rpt``).
+memory was 26.5 GB. The repairs made no removal, clone or pin swap (``build/cfar/reports/eco_changes.rpt``).
 
 Sign-off figures
 ----------------
@@ -106,7 +106,7 @@ Sign-off figures
      - +2.1 ps
      - +4.3 ps (``bank_read_mux.output_register[1]`` bit 92 to bit 91, scan path)
    * - hold, func, SS
-     - not recorded
+     - +13.8 ps
      - +15.3 ps
    * - hold, shift, FF and SS
      - removal -8.8 ps (FF), -4.4 ps (SS)
@@ -115,13 +115,13 @@ Sign-off figures
      - 108.7 ps on 6 pins
      - 39.2 ps, 0 of 10,370 pins over 60 ps
    * - port registers against the mean arrival, clk_core, SS
-     - +41.7 ps
+     - +41.7 ps (the flow's own report; sign-off figure not recorded)
      - 36.7 ps from the mean (limit 50), 0 of 226 over
    * - electrical
      - pass
      - pass, worst slew 282 ps (limit 320)
    * - routing, DRC, LVS
-     - pass, 2 markers left for the ECO
+     - pass, 0 router markers
      - pass, 0 router markers, 0 opens and shorts
    * - static IR drop
      - 0.89% VDD, 1.09% VSS
@@ -136,16 +136,22 @@ Sign-off figures
      - 54,608 um2
      - 57,501 um2 (goal 57,500 to 57,502)
 
-Hold at FF stays 0.7 ps short of the +5 ps that the top's flat timing is expected to need. The
-thinnest hold paths are scan paths (SI pins) between neighbouring flops of one output register. The
-ECO's hold repair ended at +8.0 ps on its own view, which takes the routed parasitics for old nets and
-global-route estimates for the nets of its new buffers::
+Hold at FF stays 0.7 ps short of the +5 ps that we aim at for the top's flat timing. The thinnest
+hold paths are scan paths (SI pins) between neighbouring flops of one output register. The ECO's hold
+repair ended at +8.0 ps on its own view, which loads SS and FF together and takes the routed parasitics
+for old nets and global-route estimates for the nets of its new buffers::
 
     final |       0 |      64 |            0 |    +0.1% |   8.006 |   0.000 | table_builder.head[0].word_register[53]$_DFF_P_/SI
 
-so the routed wires of those nets took the 3.7 ps. A second ECO round on re-extracted parasitics would
-close that gap, and it has not been run. Its summary also counts 64 hold buffers where the netlist
-comparison finds 218 (222 new buffers, 4 of them for slew), the same shortfall as on the third route.
+The two worst endpoints after the ECO (``bank_read_mux.output_register[1]`` bits 91 and 95, +4.27 and
++4.29 ps) were not changed by it. A later OpenSTA session with FF alone, on the database and SPEF from
+before the ECO, gives them +4.47 and +4.44 ps, and the repair's log shows bit 95 at +4.44 ps in its
+fortieth step, after which its worst slack passed +4.8 ps. The netlist comparison has no new, resized or
+reconnected cell on either path, so the repair's view of these paths moved without a change to them. We
+did not trace why. A second round that judges hold in a session with FF alone, from the SPEF extracted
+after the ECO, would repair them, and it has not been run. The repair's summary also counts 64 hold
+buffers where the netlist comparison finds 218 (222 new buffers, 4 of them for slew), the same
+shortfall as on the third route.
 
 Register cloning found 159 datapath flops over 24 sinks in the placed database, the largest
 ``window_unit.hit_lane[0].scale_low[15]`` with 342, and added 506 copies. The largest datapath fanout

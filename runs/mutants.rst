@@ -64,8 +64,9 @@ Checks added for survivors
        before a map's tlast edge. The map done must be lost in the first case and reach STATUS with
        its hit count in the second (bus_reset)
 
-Each new check was seen to fail on its mutant and to pass without it. For 107 we built the bench on
-the copy of the design that holds the whole draw (``mutants/mutated.v``) and ran ``+test=bus_reset``
+The failing run of 107 is shown below. The failing runs of the checks for the 8277a0f draw are not kept
+in this record. For 107 we built the bench on the copy of the design that holds the whole draw
+(``build/signoff/cfar/mutants/mutated.v``) and ran ``+test=bus_reset``
 with ``+signoff_mutant=107``::
 
     BENCH FAIL edge 15623 at 15622.650 ns: map done at the second core edge after hresetn rises:
@@ -93,8 +94,9 @@ The mutant runs simulate a flattened copy of the design, one module ``cfar`` who
 renamed, so only the ports and the SRAM models can show a mutant there. The design check also rejects
 any reference into ``dut`` and any ``bind`` in the bench (a trial reference to
 ``dut.core_reset_sync.stage_second`` failed it with ``bench/inside``), and gatesim builds the bench
-with the same defines and plusargs as the RTL runs. The bench therefore watches the ports alone, and
-each survivor below changes no port under the operating conditions of the specification.
+with the same defines and plusargs as the RTL runs. The bench therefore watches the ports alone. For each survivor below we give the argument that it
+changes no port under the operating conditions of the specification. These are arguments, not runs,
+and for 25 the bit is not confirmed.
 
 - 10: the test enable of the corner unit's clock gate inverted, so its delay lines shift while idle
   (and, with scan_en high, are gated like the others). The detection gate opens with the map and

@@ -91,5 +91,6 @@ slack   8.7    122.7  66.7  59.2  28.0  100.7  408.5  96.8  157.3  234.4  472.0 
 ======  =====  =====  ====  ====  ====  =====  =====  ====  =====  =====  =====  =====  =====  =====  ====
 
 Edge -1 holds the read request registers that are set up the cycle before a beat, fed from the
-s_axis ports. Edge 13 is the output register with its path to the m_axis ports. The routed table, as
-the hand-off asks, needs a routed database and its SPEF, and has not been made yet.
+s_axis ports. Edge 13 is the output register with its path to the m_axis ports. The routed table needs a
+routed database and its SPEF. It was first made on the second route and is kept for the latest layout in
+the stage slack table.

@@ -3,7 +3,8 @@ Runs
 
 One line for each run that decided something. Slack is at SS (0.63 V, 100 C) in func mode with OCV
 and uncertainty in; before the clock tree it uses ideal clocks. Area is the standard-cell area, taps
-included once placed, with the ten SRAMs (14,045 um2) left out.
+included once placed, with the ten SRAMs (14,045 um2) left out. Figures marked (sign-off) are sign-off's
+cell area, which leaves the taps out.
 
 .. list-table::
    :header-rows: 1

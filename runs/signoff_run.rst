@@ -2,7 +2,7 @@ Sign-off run on the third route
 ===============================
 
 ``make signoff NUM_CORES=7 SIGNOFF_FLAGS=--record`` ran in a fresh clone of commit 135b7fa, on cores 8
-to 14, with its ``build/`` pointing at the cache that held the stages of the third route
+to 14, with a build folder that already held the stages of the third route
 (runs/third_route.rst). Every stage from synthesis to routing was up to date by the content of its
 inputs, so the clone rebuilt only the hand-off database, the GDS and the views, then ran the sign-off
 command (31 minutes) and our own checks. The lock check was not applicable in that clone and
@@ -74,5 +74,5 @@ All own checks of ``make signoff`` passed, so the target ended with exit status 
     STAGE SLACK PASS: every register placed in a stage
     RESET_X PASS: control outputs known from 28.2 ns to 2243.6 ns
 
-The stage slack table is in runs/stage_slack.rst. The scan shift simulation (Icarus, on the hand-off
-netlist) took about 10 minutes.
+The stage slack table of this run was replaced by the later layout's. The scan shift simulation
+(Icarus, on the hand-off netlist) took about 10 minutes.

@@ -4,7 +4,7 @@ Third route, with the ECO in the routing session
 This run takes commit 27aff07 (the RTL of 32dae35, with merged registers written once) from synthesis
 to a filled, routed database: ``make route`` on cores 0 to 7, 8 threads. The clock-tree stage ran
 for 8 minutes and the route stage, ECO included, for 118 minutes (peak 25.8 GB). ``make signoff``
-then ran on it from a fresh clone of commit 6a0a07e, whose stages were all up to date by content
+then ran on it from a fresh clone of commit 135b7fa, whose stages were all up to date by content
 (runs/signoff_run.rst).
 
 Clock tree

@@ -51,7 +51,8 @@ library.
 
 Sign-off chooses the reference register separately at each corner, and a plain SDC can name only one.
 The script loads SS, TT and FF together, so the helper picks the register nearest the mean arrival at
-all three. This costs up to 1.4 ps against sign-off at any one corner.
+all three. This cost up to 1.4 ps against sign-off at any one corner on the third route, and up to 2.3 ps on
+the frozen outline.
 
 Clock gates in shift mode
 -------------------------
@@ -96,8 +97,8 @@ shift  TT      1340.176   1341.214       -1.038      -8.465    -7.086         -1
 shift  FF      1494.433   1494.080       +0.353      -8.165    -8.842         +0.677
 =====  ======  =========  =============  ==========  ========  =============  ==========
 
-Every difference comes from the shared reference register. The negative hold in shift mode is the
-removal miss of this layout that signoff/pending lists. With the clk_core period of a copy of
+The differences are consistent with the shared reference register. The negative hold in shift mode is
+the removal miss of this layout, which the RTL change of 1200c7e later removed. With the clk_core period of a copy of
 cfar_func.sdc changed from 1000 to 1100 ps, the check failed as it should::
 
   READBACK func  SS setup    110.655 ps, sign-off     10.655 ps, difference +100.000 ps (limit 20.0): FAIL
