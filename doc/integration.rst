@@ -8,10 +8,9 @@ hand-off database: GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC. Ports 
 defined in *Woolerwater-CFAR interface*, the behaviour behind them in *Woolerwater-CFAR block
 specification*.
 
-The figures below were measured on the layout at the frozen outline, whose stages were built from an
-empty folder at commit 1200c7e and signed off at commit eb5c704 with SIGNOFF PASS (run record *Route
-at the frozen outline and its sign-off run*). Each comes from a script that is rerun on the released
-database:
+The figures below were measured on the release 1.0 database, built by ``make signoff`` from an empty
+build folder at commit 8427665, which gave SIGNOFF PASS (run record *Release 1.0 run*). Each can be
+made again with the command in the table:
 
 =====================================================  ========================================================
 figures                                                command
@@ -181,7 +180,7 @@ either reset. The detail is in the specification's *Resets*.
      - alone
      - first access after it
    * - ``rst_core_n``
-     - 16 ns (4 hclk periods), both clocks running
+     - 4 hclk periods (16 ns at 250 MHz), both clocks running
      - The core returns to idle and unarmed with the register defaults as its settings. Mask beats in
        flight and events in flight are lost, ``s_axis_tready`` and ``m_axis_tvalid`` are low. Register
        values are kept.
@@ -189,7 +188,7 @@ either reset. The detail is in the specification's *Resets*.
        two hclk edges after the rise, and is then taken. The first ``s_axis`` transfer is possible once a
        START has been applied, when ``s_axis_tready`` rises.
    * - ``hresetn``
-     - 16 ns (4 hclk periods), both clocks running
+     - 4 hclk periods (16 ns at 250 MHz), both clocks running
      - The registers, STATUS and HIT_COUNT return to their defaults. The core keeps running on its
        settings, stays armed and its mask beats leave normally. A command not yet captured by the core
        and events in flight are lost.
@@ -259,7 +258,7 @@ only QN, so data inverts from flop to flop along a chain.
   asynchronous reset and a chain must not end on a synchronizer's first stage. They are the only flops
   off the chains (item ``full_scan`` of signoff/pending). Their faults are not testable by scan.
 - The shift simulation of the hand-off netlist flushes 256 bits through each of the nine chains
-  (``make scan-shift``). It passed on the released layout. Capture patterns were not generated.
+  (``make scan-shift``). It passed in the release run. Capture patterns were not generated.
 
 Timing views
 ------------
@@ -339,9 +338,10 @@ must be balanced to the mean insertion delay above. The outputs change at least 
 arrival at FF, which is the hold the receiving flops can take.
 
 Inside the block the worst hold at FF is +4.3 ps, on a scan path between neighbouring flops of one
-output register. A flat top on this kit has read a block's internal hold 4 to 6 ps worse than the
-block alone, so the top's flat timing can show small internal hold misses that the top must repair or
-that need one more ECO round of the block.
+output register. The sign-off command's notes for this kit (*closing*, ASAP7 at 20,000 cells and more)
+give 4 to 6 ps less hold inside a block under a flat top than for the block alone. The top's flat
+timing can therefore show small internal hold misses, which the top must repair or which need one more
+ECO round of the block.
 
 What was not checked
 --------------------
@@ -351,5 +351,4 @@ What was not checked
   above.
 - Crosstalk and dynamic IR drop, which the installed tools do not analyse.
 - The Liberty views against the layout. Sign-off does not judge them.
-- A release run (``make signoff`` from a clean checkout with an empty build folder at the release commit).
 - The latency on each of the 828 window settings. 143 of them were simulated.

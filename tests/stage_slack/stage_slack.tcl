@@ -18,13 +18,19 @@ if {[catch {read_db $::env(CFAR_DATABASE)} message]} {
 set block [ord::get_db_block]
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 
-# Routed databases come with their SPEF, and the clocks are then propagated as after the tree.
+# Routed databases come with their SPEF, and the clocks are then propagated as after the tree. The SPEF is read
+# before the SDC, so that at_mean_arrival picks its reference register on the routed tree as sign-off does, and
+# again after, because the timer keeps the nets that it reduced for that arrival.
 if {[info exists ::env(CFAR_SPEF)] && $::env(CFAR_SPEF) ne ""} {
+  proc read_parasitics {} {
+    if {[catch {read_spef $::env(CFAR_SPEF)} message]} {
+      fail "cannot read $::env(CFAR_SPEF): $message"
+    }
+  }
+  read_parasitics
   set ::clock_tree_built 1
   read_sdc [file join $root constraints cfar_func.sdc]
-  if {[catch {read_spef $::env(CFAR_SPEF)} message]} {
-    fail "cannot read $::env(CFAR_SPEF): $message"
-  }
+  read_parasitics
   set parasitics "extracted from $::env(CFAR_SPEF)"
 } else {
   read_sdc [file join $root constraints cfar_func.sdc]
