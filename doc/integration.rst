@@ -213,7 +213,7 @@ beat of every mask beat from the specification and fails a run when a mask beat 
 edge than 14 after it, so every run that passes has seen 14 on every beat (``FIGURE latency_cycles``).
 We built the testbench with Verilator as sign-off does and ran its eleven fixed runs and the random run
 at seeds 1 to 12 (``+test=random +seed=N +verbose``, which prints the settings of each map) on the RTL
-of commit 1200c7e:
+of commit 1200c7e, which is the RTL of the release:
 
 - all 23 runs passed with ``FIGURE latency_cycles 14``, on 449,968 mask beats
 - they used 143 different window settings (OUTER_ROWS, GUARD_ROWS, OUTER_BINS, GUARD_BINS), with every

@@ -28,8 +28,8 @@ were written again. The verdict::
 The lock check reads N/A in a clone. ``runs/signoff.csv`` is the record of that run.
 
 Note that the stages were built once from an empty folder and then reused by content for the second
-sign-off run. A ``make signoff`` from a clean checkout of the final commit with an empty build folder
-has not been run yet.
+sign-off run. The release run (runs/release.rst) then ran ``make signoff`` from a clean checkout of
+commit 8427665 with an empty build folder and repeated this layout exactly.
 
 Changes that this route tested
 ------------------------------
@@ -163,5 +163,5 @@ database), scan shift (256 bits through each of the 9 chains), metrics (SLVT 6.2
 52.0%), stage slack (every register in a stage, thinnest the corner tap selects at +13.6 ps) and the
 four-state reset simulation passed. The readback of the plain SDC views is given in runs/views.rst.
 
-Not run: a second ``make signoff`` from an empty build folder, TT hold below the sign-off report, and
-flat timing with a top level.
+Not run in this record: TT hold below the sign-off report, and flat timing with a top level. The
+single clean run is the release run.

@@ -95,17 +95,18 @@ renamed, so only the ports and the SRAM models can show a mutant there. The desi
 any reference into ``dut`` and any ``bind`` in the bench (a trial reference to
 ``dut.core_reset_sync.stage_second`` failed it with ``bench/inside``), and gatesim builds the bench
 with the same defines and plusargs as the RTL runs. The bench therefore watches the ports alone. For each survivor below we give the argument that it
-changes no port under the operating conditions of the specification. These are arguments, not runs,
-and for 25 the bit is not confirmed.
+changes no port under the operating conditions of the specification. These are arguments, not runs.
 
 - 10: the test enable of the corner unit's clock gate inverted, so its delay lines shift while idle
   (and, with scan_en high, are gated like the others). The detection gate opens with the map and
   stays open through the drain, and a new map refills the delay lines long before its first mask
   beat, so the extra shifts are never used.
-- 25: one partial OR of the ``above`` mux stuck at 0. The draw's text does not give the bit, and the
-  same expression inverted (mutant 20) is caught, so the bit is one that reaches no output. Bits 25
-  to 31 of the table are such bits, because every difference downstream keeps 25 bits (D_o, D_g) or
-  16 bits (R). We did not confirm which bit the mutant sits on.
+- 25: one partial OR of the ``above`` mux stuck at 0. The draw's text does not give the bit. In the
+  mutated copy of the release run's sign-off (``build/signoff/cfar/mutants/mutated.v``) the mutant's
+  select bit clears the OR of banks 0 to 5 in the chain whose terms are bit 126 of each bank word,
+  which is lane 3, bit 30 of the table word, the same place as mutant 26 of the earlier draw. Bits 25
+  to 31 of the table reach no output, because every difference downstream keeps 25 bits (D_o, D_g) or
+  16 bits (R).
 - 90, 96: the map-done hit count loads, or a new request rises, while the previous map-done handshake
   is still busy. Maps are at least 1,792 clk_core cycles apart and the handshake ends within about
   30, so no map done meets a busy handshake at the specified clocks. With hclk slower than about

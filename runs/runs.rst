@@ -129,3 +129,13 @@ cell area, which leaves the taps out.
      - PASS (116 windows), 0 router markers
      - 8,538 (sign-off)
      - frozen_route.rst, views.rst
+   * - release 1.0, make signoff from a clean clone with an empty build folder
+     - 8427665
+     - signoff run, every check, own checks; SIGNOFF PASS
+     - +13.6 (sign-off)
+     - 0
+     - +4.3 func and shift (FF)
+     - 0
+     - PASS (116 windows), 0 router markers
+     - 8,538 (sign-off)
+     - release.rst

@@ -136,6 +136,8 @@ shift  FF      1543.203   1542.768       +0.435      4.269     4.269          -0
 =====  ======  =========  =============  ==========  ========  =============  ==========
 
 Every mode and corner is within 2.3 ps of sign-off. The shift mode has no removal arc on this layout.
+The release run (runs/release.rst, commit 8427665, empty build folder) built the same views and gave
+the same readback figures in all twelve rows.
 
 Not checked
 -----------

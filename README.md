@@ -9,60 +9,82 @@ the beat that completes its windows. It is hardened as one flat ASAP7 block, top
 
 ![Routed cfar: SRAM row in the west arm, flops coloured by unit](runs/routed.png)
 
-The picture is the routed hand-off database of the route at the frozen outline (runs/frozen_route.rst),
-drawn by flow/picture.py.
+The picture is the routed hand-off database of the release run, drawn by flow/picture.py.
 
 ## Status
 
-The layout at the frozen outline passes sign-off: `make signoff` gave SIGNOFF PASS (27 checks passed,
-the rest not applicable) and every own check passed (runs/frozen_route.rst). Its stages were built from
-an empty build folder in a clean checkout of commit 1200c7e, and the passing sign-off run was made at
-commit eb5c704 in the same folder, which differs from 1200c7e only in files that no stage before the
-views reads (bench, specification, pending rows, IR feed points, view scripts and documents). The first
-sign-off run at 1200c7e had failed only on the two pending rows that nothing failed under any more and
-on the control mutant draw of the older bench, and our metrics script had still judged the
-floorplan against 52 +- 2%. A single `make signoff` from a clean checkout with an
-empty build folder at one commit has not given the verdict yet, so the design is not yet signed off
-in that sense, and that run is the release run still to come. The figures below come from this layout
-and the run at eb5c704. The RTL is frozen at the RTL of 1200c7e, whose one change since the freeze candidate
-holds the reset synchronizers' own reset inactive under scan_mode (reason: the pending row of the
-shift-mode removal miss).
+Release 1.0 is signed off. `make signoff` from a clean checkout of commit 8427665 with an empty build
+folder gave SIGNOFF PASS (27 checks passed, the rest not applicable), and every own check passed. The
+run is recorded in *Release 1.0 run* (runs/release.rst), and `signoff run signoff/cfar.toml --release`
+on the same build gave SIGNOFF PASS as well (28 checks passed, the record check among them).
+
+One item stays open in signoff/pending. The eight reset synchronizer flops are kept off the scan
+chains (`full_scan`), because no ASAP7 scan flop has an asynchronous reset, and the faults on them and
+their reset gates are not testable by scan.
+
+Hold at FF is +4.3 ps. We aim at +5 ps for the chip's flat timing, which can read a block's internal
+hold a few ps lower than the block alone. This is an aim, not a limit, and it was missed by 0.7 ps.
+
+Every figure in the table comes from the release run at commit 8427665. Figures that rest on the
+SRAM's typical-only view are estimates.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| clock clk_core, setup at SS with OCV, extracted | 1.0 ns, no negative slack | +13.6 ps (func); shift +5.03 ns | sign-off, runs/frozen_route.rst |
-| hold at every corner, both modes | no negative slack | +4.3 ps at FF, +15.3 ps at SS, +10.1 ps at TT, in func and shift | sign-off |
-| recovery and removal | no negative slack | recovery +906 ps at SS; no removal arc in shift mode | sign-off |
-| s_axis inputs | 380 ps budget | setup +60.4 ps at SS; hold +59.2 ps at SS, +9.5 ps at FF | make port-slack |
-| s_axis_tready | 380 ps budget | setup +116.9 ps at SS; hold +293.7 ps at SS, +153.9 ps at FF | make port-slack |
-| m_axis outputs | 520 ps budget | setup +72.1 ps at SS; hold +97.2 ps at SS, +51.8 ps at FF | make port-slack |
-| AHB-Lite inputs | 1.8 ns budget | setup +1.77 ns at SS; hold +34.7 ps at SS, +7.8 ps at FF | make port-slack |
-| AHB-Lite outputs | 1.8 ns budget | setup +1.62 ns at SS; hold +116.8 ps at SS, +55.6 ps at FF | make port-slack |
-| port registers against the mean clock arrival | 50 ps (5% of the period) | 36.7 ps at SS, 0 of 226 registers over | sign-off |
-| clock-pin slew at TT | 60 ps | 39.2 ps, 0 of 10,370 pins over | sign-off |
+| setup at SS with OCV, extracted, func | no negative slack at 1.0 ns | +13.6 ps | sign-off |
+| setup at SS, shift | no negative slack at 10 ns | +1.17 ns | sign-off |
+| hold at FF, func and shift | no negative slack | +4.3 ps | sign-off |
+| hold at SS and TT, func and shift | no negative slack | +15.3 ps at SS, +10.1 ps at TT | sign-off |
+| recovery at SS | no negative slack | +906 ps | sign-off |
+| removal in shift mode | no negative slack | no removal arc | sign-off |
+| s_axis inputs | 380 ps budget | setup +60.4 ps at SS, hold +59.2 ps at SS and +9.5 ps at FF | make port-slack |
+| s_axis_tready | 380 ps budget | setup +116.9 ps at SS, hold +293.7 ps at SS and +153.9 ps at FF | make port-slack |
+| m_axis outputs | 520 ps budget | setup +72.1 ps at SS, hold +97.2 ps at SS and +51.8 ps at FF | make port-slack |
+| AHB-Lite inputs | 1.8 ns budget | setup +1.77 ns at SS, hold +34.7 ps at SS and +7.8 ps at FF | make port-slack |
+| AHB-Lite outputs | 1.8 ns budget | setup +1.62 ns at SS, hold +116.8 ps at SS and +55.6 ps at FF | make port-slack |
+| port registers against the mean clock arrival | 50 ps (5% of the period) | 36.7 ps at SS, none of 226 registers over | sign-off |
+| clock-pin slew at TT | 60 ps | 39.2 ps, none of 10,370 pins over | sign-off |
 | latency, one fixed value | at most 14 cycles | 14 on every mask beat, spread 0 | sign-off bench |
-| mutants and coverage | 26 of 30, 14 of 20; 90% | 28 of 30, 14 of 20; 100% of lines and branches | sign-off, runs/mutants.rst |
+| mutants | 26 of 30, control 14 of 20 | 28 of 30, control 14 of 20 | sign-off |
+| coverage | 90% | 100% of lines and branches | sign-off |
 | cycles per 512-row map | at most 138,888 | 131,092 | sign-off bench, test=workload |
-| fanout of datapath flops | at most 24 sinks | none over 24 after cloning (159 flops, 506 copies) and on the hand-off database | make check-fanout |
+| fanout of datapath flops | at most 24 sinks | 24 at most after cloning (159 flops, 506 copies) and on the hand-off database | make check-fanout |
 | SLVT share | at most 35% of cells | 6.2% of 52,869 routed cells | make metrics |
 | static IR drop, fed where the chip's M8 straps cross the M7 pins | 2% per rail | 0.81% VDD, 0.96% VSS | sign-off |
-| power at 1 GHz on the bench workload | (reported) | 106.9 mW at TT, SRAMs estimated | sign-off |
-| size | about 50,000 placed cells | 52,869 cells and 6,237 taps after routing; 44,075 after synthesis | make metrics, sign-off |
-| outline | L, W = 2H, notch 0.4W x 0.5H; die 57,500 to 57,502 um2 | 339.12 x 169.56 um, 57,501 um2; 52.0% of the L core after routing | sign-off goals, make metrics |
+| power at 1 GHz on the bench workload | reported | 106.9 mW at TT | sign-off |
+| size | about 50,000 placed cells | 52,869 cells after routing, 44,075 after synthesis | sign-off |
+| outline | L, W = 2H, notch 0.4W x 0.5H, die 57,500 to 57,502 um2 | 339.12 x 169.56 um, 57,501 um2 | sign-off goals |
+| utilization of the L core | 40 to 52% at the floorplan, 52 +/- 2% routed | 49.2% at the floorplan, 52.0% routed | make metrics |
 
-Hold at FF is 0.7 ps short of the +5 ps that we aim at for the chip's flat timing. This is an aim, not a
-limit. The port figures are func mode, where sign-off lists the output groups and our own session, on
-the same SDC and SPEF, gives the input groups (tests/ports/port_slack.tcl). Figures that rest on the
-SRAM's typical-only view are estimates. signoff/pending holds the one open item, `full_scan`: the
-eight reset synchronizer flops are kept off the scan chains, with the reason and its cost.
+The port groups are timed in func mode. Sign-off gives the output groups, and a separate OpenSTA
+session on the same SDC and SPEF gives the input groups (tests/ports/port_slack.tcl), because sign-off
+lists an input port only where it starts an endpoint's worst path.
+
+## Release 1.0
+
+Release 1.0 is commit 8427665. It contains the RTL, the specification, the interface, the integration
+notes and the design review in doc/, the reference model and testbench, the SDC of the func and shift
+modes, the flow from ORFS synthesis through our own OpenROAD stages, and the sign-off configuration. The hand-off views are
+built, not committed. `make signoff` (or `make views` after the GDS) writes them into build/cfar/views:
+
+| file | contents |
+|---|---|
+| cfar.odb, cfar.gds | routed hand-off database and layout |
+| cfar.lef | abstract with the L outline, pins and obstructions |
+| cfar.v, cfar.spef | netlist and parasitics |
+| cfar_SS.lib, cfar_FF.lib | timing models, one corner a session |
+| cfar_func.sdc, cfar_shift.sdc | plain SDC of each mode, read back against sign-off |
+
+The commits after 8427665 add the release run's records (runs/), bring the README and the integration
+notes (doc/integration.rst) to its figures, and correct the read order of the stage slack script, whose
+table was then made again on the release build. They change no RTL, constraint, flow script or sign-off
+configuration.
 
 ### Outline
 
 The outline is frozen at H = 169.56 um and W = 339.12 um, a bounding box of 57,501 um2 and an L of
 46,001 um2. It was sized from the third route's routed area at 52% of the L core with the floorplan's
 2.16 um margin and heights on the 1.08 um grid. flow/floorplan.tcl builds it from these fixed numbers,
-and the floorplan check in CI holds it. At the floorplan the netlist fills 49.2% of the L core, and
-after routing 52.0%.
+and the floorplan check in CI holds it.
 
 ## Tools
 
@@ -89,25 +111,27 @@ tools are installed, and calls it. `make ci` runs:
   pin sides, macro orientation, scan chains, routing layers)
 - the reference model's self-test and the four-state reset simulation (tests/reset_x)
 
-It took 11 minutes on 7 cores from a clean checkout of commit 48c0844.
+CI took 8 minutes on 7 cores from a clean checkout of commit da13a38 with an empty HOME. In a
+checkout without the locked limits beside it the lock check reads N/A; `signoff lock` passes in the
+project's own checkout.
 
 ## Sign-off
 
 `make signoff` builds every stage that is out of date, from synthesis through routing with its ECO,
-the hand-off database, the GDS and the hand-off views in build/cfar/views (LEF, Liberty at SS and FF,
-netlist, SPEF, and a plain SDC for each mode), then runs `signoff run signoff/cfar.toml` and our own
-checks: fanout on the cloned and hand-off databases, the scan shift simulation through all nine chains,
-SLVT share and utilization of the L, the stage slack table, the four-state reset simulation, and the
-readback of the plain SDC against sign-off's worst slack (runs/views.rst). The target fails if the command or any
-own check fails. Stages rerun when the content of their inputs changes. From a clean checkout with an
-empty build folder the whole chain took 3 hours on cores 0 to 7 for runs/frozen_route.rst, 131 minutes of it in
-routing.
+the hand-off database, the GDS and the hand-off views, then runs `signoff run signoff/cfar.toml` and
+the own checks: fanout on the cloned and hand-off databases, the scan shift simulation through all
+nine chains, SLVT share and utilization of the L, the stage slack table, the four-state reset
+simulation, and the readback of the plain SDC against sign-off's worst slack. The target fails if the
+command or any own check fails. Stages rerun when the content of their inputs changes. From a clean
+checkout with an empty build folder the release run took 2 hours 47 minutes on 8 cores, 112 minutes of it in the
+route stage.
 
 ## Layout of the tree
 
 | folder | contents |
 |---|---|
-| rtl/ | Verilog, one module per file; sim/ holds the SRAM simulation model |
+| rtl/ | Verilog, one module per file |
+| sim/ | simulation model of the SRAM |
 | tb/, tests/ | testbench, generated model vectors, reset and floorplan checks, clock, port and pin reports |
 | model/ | Python reference model with its self-test |
 | constraints/ | SDC for the func and shift modes |
@@ -116,4 +140,5 @@ routing.
 | runs/ | run table, run records and the layout picture |
 | signoff/ | sign-off configuration, locked limits and open items |
 
-The block is a single flat level, so flat timing across a hierarchy does not apply.
+The block is one flat level with no hardened partition inside it, so there is no hierarchy for an own
+flat-timing check to cross. Timing with the chip's top level is outside this repository.
