@@ -81,7 +81,7 @@ in every 21.6 um, with VDD at y = 5.4 um and VSS at y = 16.2 um plus multiples o
 fed as an ideal supply at every crossing of such a strap with an M7 pin of its net. ``make ir-sources``
 writes those points into signoff/cfar.power.toml from the floorplan database.
 
-.. list-table:: Static drop on the bench workload at 1 GHz (106.9 mW, 4 mW per SRAM added)
+.. list-table:: Static drop on the bench workload at 1 GHz (106.9 mW, 69.0 mW of it in the SRAMs, estimated)
    :header-rows: 1
 
    * - rail

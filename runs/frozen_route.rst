@@ -147,9 +147,24 @@ The two worst endpoints after the ECO (``bank_read_mux.output_register[1]`` bits
 +4.29 ps) were not changed by it. A later OpenSTA session with FF alone, on the database and SPEF from
 before the ECO, gives them +4.47 and +4.44 ps, and the repair's log shows bit 95 at +4.44 ps in its
 fortieth step, after which its worst slack passed +4.8 ps. The netlist comparison has no new, resized or
-reconnected cell on either path, so the repair's view of these paths moved without a change to them. We
-did not trace why. A second round that judges hold in a session with FF alone, from the SPEF extracted
-after the ECO, would repair them, and it has not been run. The repair's summary also counts 64 hold
+reconnected cell on either path.
+
+We then repeated the ECO's hold repair on the release build's database from before the ECO, in a
+scratch OpenROAD session with the same corners, SPEF and margin (placement estimates for new nets, and
+no routing). The repair found the same 229 endpoints and ended at +8.006 ps as in the flow. Before it,
+the net from bit 92's QN to bit 91's SI read its extracted wire capacitance, and after it an estimate,
+although its pins were the same::
+
+    before:  Wire capacitance: 4.571-4.571   Total capacitance: 6.045-6.492
+    after:   Wire capacitance: 7.083         Total capacitance: 8.557-9.004
+
+With that estimate the two paths read +10.9 and +11.8 ps, so the repair left them alone. Reading the
+SPEF again brought back 4.571 fF and +4.47 and +4.44 ps, but it also annotates the nets that the repair
+changed with their old connectivity (OpenSTA warns that the new hold buffers are not on those nets). The
+repair thus replaces the extracted parasitics of nets near its changes by estimates, and judges hold on
+them. The fix for a later release is a second round after the ECO's routing: extract again, and give
+the endpoints still under the margin their buffers with ``insert_buffer -load_pins``, timed on the new
+SPEF. It has not been run. The repair's summary also counts 64 hold
 buffers where the netlist comparison finds 218 (222 new buffers, 4 of them for slew), the same
 shortfall as on the third route.
 

@@ -111,5 +111,6 @@ The stage slack table was made again on the release build with the script's corr
 Not run
 -------
 
-- A second ECO round for the +5 ps hold aim at FF (reached +4.3 ps, see runs/frozen_route.rst).
+- A second ECO round for the +5 ps hold aim at FF (reached +4.3 ps). The cause, the repair judging hold
+  on estimated parasitics of nets that it did not change, is given in runs/frozen_route.rst.
 - Flat timing with a top level, port groups in shift mode or at TT, capture patterns for scan.
