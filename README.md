@@ -23,9 +23,9 @@ chains (`full_scan`), because no ASAP7 scan flop has an asynchronous reset, and 
 their reset gates are not testable by scan.
 
 Hold at FF is +4.3 ps. We aim at +5 ps for the chip's flat timing, which can read a block's internal
-hold a few ps lower than the block alone. This is an aim, not a limit, and it was missed by 0.7 ps. The two thinnest paths were judged on
-estimated parasitics by the ECO's hold repair and left unrepaired. The cause and the fix for a later
-release are in runs/frozen_route.rst.
+hold a few ps lower than the block alone. This is an aim, not a limit, and it was missed by 0.7 ps.
+The ECO's hold repair judged the two thinnest paths on estimated parasitics and left them unrepaired.
+The cause and the fix for a later release are in runs/frozen_route.rst.
 
 Every figure in the table comes from the release run at commit 8427665. Figures that rest on the
 SRAM's typical-only view are estimates.
