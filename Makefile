@@ -89,10 +89,20 @@ route: cts
 	$(call stage,route,$(BUILD)/cts.odb flow/route.tcl flow/eco.tcl flow/extract.tcl $(BACKEND_SCRIPTS),$(BUILD)/final.odb, \
 	  CFAR_STAGE_INPUT=cts.odb $(BACKEND_OPENROAD) flow/route.tcl)
 
+# Hold ECO on the routed database, in rounds timed on extracted parasitics as sign-off times them. What it changed
+# comes from comparing the DEF before and after it.
+.PHONY: eco_hold
+eco_hold: route
+	$(call stage,eco_hold,$(BUILD)/final.odb flow/eco_hold.tcl flow/hold_timing.tcl flow/extract.tcl flow/compare_def.py constraints/cfar_shift.sdc $(BACKEND_SCRIPTS) $(KIT_SEQUENTIAL),$(BUILD)/eco_hold.odb, \
+	  $(KIT_COPY) && \
+	  CFAR_STAGE_INPUT=final.odb $(BACKEND_OPENROAD) flow/eco_hold.tcl && \
+	  taskset -c $(BACKEND_CPUS) $(PYTHON) flow/compare_def.py $(BUILD)/final.def $(BUILD)/eco_hold.def \
+	    $(BUILD)/reports/eco_hold_changes.rpt)
+
 # The hand-off database names nets apart from instances, so that its netlist can be read.
-handoff: route
-	$(call stage,handoff,$(BUILD)/final.odb flow/handoff.tcl flow/extract.tcl,$(BUILD)/handoff.odb, \
-	  CFAR_STAGE_INPUT=final.odb $(BACKEND_OPENROAD) flow/handoff.tcl)
+handoff: eco_hold
+	$(call stage,handoff,$(BUILD)/eco_hold.odb flow/handoff.tcl flow/extract.tcl,$(BUILD)/handoff.odb, \
+	  CFAR_STAGE_INPUT=eco_hold.odb $(BACKEND_OPENROAD) flow/handoff.tcl)
 
 gds: handoff
 	$(call stage,gds,$(BUILD)/handoff.def flow/gds.py,$(BUILD)/final.gds, \
@@ -151,17 +161,19 @@ KIT_SEQUENTIAL := $(foreach vt,LVT RVT SLVT,$(foreach corner,$(VIEW_CORNERS),$(F
 .PHONY: views
 
 # OpenSTA disables a clock gate's rising arc when the condition on its falling arc is held at 1, as scan_en holds it
-# in shift mode, and every gated register then goes unclocked. The SDC writer and the readback read copies of the
-# sequential libraries without that condition, and the copy fails if the condition is not found.
+# in shift mode, and every gated register then goes unclocked. The hold ECO, the SDC writer and the readback read
+# copies of the sequential libraries without that condition, and the copy fails if the condition is not found.
+KIT_COPY = mkdir -p $(BUILD)/kit && \
+  for library in $(KIT_SEQUENTIAL); do \
+    sed '/when : "(ENA) + (!ENA \* SE)";/d' $$library > $(BUILD)/kit/$$(basename $$library); \
+    ! cmp -s $$library $(BUILD)/kit/$$(basename $$library) || { echo "no clock-gate condition in $$library"; exit 1; }; \
+  done
+
 views: handoff gds
 	$(call stage,views,$(BUILD)/handoff.odb flow/views.tcl flow/platform.tcl,$(VIEWS)/cfar.spef, \
 	  CFAR_STAGE_INPUT=handoff.odb $(BACKEND_OPENROAD) flow/views.tcl)
 	$(call stage,view_sdc,$(VIEWS)/cfar.spef flow/view_sdc.tcl $(wildcard constraints/*.sdc) $(KIT_SEQUENTIAL),$(BUILD)/view_liberty.sdc, \
-	  mkdir -p $(BUILD)/kit && \
-	  for library in $(KIT_SEQUENTIAL); do \
-	    sed '/when : "(ENA) + (!ENA \* SE)";/d' $$library > $(BUILD)/kit/$$(basename $$library); \
-	    ! cmp -s $$library $(BUILD)/kit/$$(basename $$library) || { echo "no clock-gate condition in $$library"; exit 1; }; \
-	  done && \
+	  $(KIT_COPY) && \
 	  for mode in $(VIEW_MODES); do \
 	    CFAR_VIEW_MODE=$$mode CFAR_VIEW_CORNERS="$(VIEW_CORNERS)" CFAR_STAGE_INPUT=handoff.odb $(BACKEND_OPENROAD) flow/view_sdc.tcl || exit 1; \
 	  done)
