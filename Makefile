@@ -226,7 +226,7 @@ signoff: gds views
 
 clock-report:
 	for corner in SS FF; do \
-	  CFAR_DATABASE=$(BUILD)/handoff.odb CFAR_SPEF=$(BUILD)/handoff.spef CFAR_CORNER=$$corner \
+	  CFAR_DATABASE=$(BUILD)/handoff.odb CFAR_SPEF=$(BUILD)/handoff.spef CFAR_CTS_LOG=$(LOGS)/cts.log CFAR_CORNER=$$corner \
 	    $(OPENROAD) tests/clocks/clock_report.tcl || exit 1; \
 	done
 

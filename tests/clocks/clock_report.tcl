@@ -1,4 +1,4 @@
-# Run as: CFAR_DATABASE=... CFAR_SPEF=... CFAR_CORNER=SS|FF openroad -no_init -exit tests/clocks/clock_report.tcl
+# Run as: CFAR_DATABASE=... CFAR_SPEF=... CFAR_CTS_LOG=... CFAR_CORNER=SS|FF openroad -no_init -exit tests/clocks/clock_report.tcl
 source [file join [file dirname [info script]] .. sta corner_session.tcl]
 
 # INSERTION DELAY
@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] .. sta corner_session.tcl]
 # the register clock pins and the SRAM clock pins.
 set rows {}
 set ends {}
+set arrivals {}
 foreach clock {clk_core hclk} {
   set sinks [get_pins -quiet [all_registers -clock [get_clocks $clock] -clock_pins]]
   if {[llength $sinks] == 0} {
@@ -23,6 +24,7 @@ foreach clock {clk_core hclk} {
     }
     set delay [expr {0.5 * ($early + $late)}]
     lappend delays $delay
+    dict set arrivals $clock [get_full_name $pin] $delay
     if {$earliest eq {} || $delay < [lindex $earliest 0]} {
       set earliest [list $delay [get_full_name $pin]]
     }
@@ -46,21 +48,26 @@ foreach clock {clk_core hclk} {
 }
 
 # TABLE
-set header {clock corner registers SRAMs min mean max skew "port slew"}
-set widths [lmap title $header { string length $title }]
-foreach row $rows {
-  set widths [lmap width $widths value $row { expr {max($width, [string length $value])} }]
+proc print_table {header rows} {
+  set widths [lmap title $header { string length $title }]
+  foreach row $rows {
+    set widths [lmap width $widths value $row { expr {max($width, [string length $value])} }]
+  }
+  set rule [join [lmap width $widths { string repeat = $width }] "  "]
+  puts $rule
+  puts [string trimright [join [lmap width $widths title $header { format %-*s $width $title }] "  "]]
+  puts $rule
+  foreach row $rows {
+    puts [string trimright [join [lmap width $widths value $row { format %-*s $width $value }] "  "]]
+  }
+  puts $rule
 }
-set rule [join [lmap width $widths { string repeat = $width }] "  "]
+
 puts "Clock insertion delay from the clock port, func mode, propagated, in ps."
 puts "Parasitics from $::env(CFAR_SPEF)."
 puts ""
-puts $rule
-puts [string trimright [join [lmap width $widths title $header { format %-*s $width $title }] "  "]]
-puts $rule
-foreach row $rows {
-  puts [string trimright [join [lmap width $widths value $row { format %-*s $width $value }] "  "]]
-}
-puts $rule
+print_table {clock corner registers SRAMs min mean max skew "port slew"} $rows
 puts [join $ends \n]
+
+source [file join [file dirname [info script]] skew_causes.tcl]
 puts "CLOCK REPORT PASS $corner"
