@@ -156,14 +156,133 @@ takes the midpoint of its early and late arrival, which is the arrival without t
      - 7.2
      - 15.4
 
-The latest clk_core sink is a flop of ``bank_read_mux.above`` (483.0 ps at SS). Skew is the spread
-between the earliest and the latest sink. Every port budget counts from the mean arrival at the
-registers, so the top must balance its clock at our clock port to the mean insertion delay (351.4 ps
-at SS, 211.7 ps at FF on clk_core) and not to the minimum or the maximum.
+Skew is the spread between the earliest and the latest sink. Every port budget counts from the mean
+arrival at the registers, so the top must balance its clock at our clock port to the mean insertion
+delay (351.4 ps at SS, 211.7 ps at FF on clk_core) and not to the minimum or the maximum.
 
 Each clock port is timed with a BUFx4_ASAP7_75t_R driver, as every input, and the port slew above is
 that driver's slew into the port's net. The top's clock driver must give a slew no slower than this
 at SS, because the block's tree was built and timed with it.
+
+The clk_core skew is broken down below by the branch that clocks each sink. A gated register counts
+under its clock gate, and no sink is in two groups. The figures come from ``make clock-report`` on the
+release 1.0 build (commit 8427665, build/cfar/handoff.odb with its handoff.spef and the clock tree
+stage's log), with the same midpoint arrivals as the table above.
+
+.. list-table:: clk_core insertion delay by group in ps, min / mean / max
+   :header-rows: 1
+
+   * - group
+     - sinks
+     - SS
+     - FF
+   * - ungated registers
+     - 1,523
+     - 345.8 / 359.6 / 432.5
+     - 210.3 / 220.3 / 282.0
+   * - ungated, on a leaf split buffer
+     - 2
+     - 480.1 / 481.5 / 483.0
+     - 311.2 / 312.6 / 314.0
+   * - port registers on their own buffer
+     - 11
+     - 340.0 / 342.6 / 345.3
+     - 211.4 / 214.0 / 216.3
+   * - registers delayed by useful skew
+     - 0
+     - none
+     - none
+   * - SRAM clock pins
+     - 10
+     - 383.8 / 422.4 / 443.5
+     - 238.7 / 270.0 / 287.3
+   * - bank output registers (10 gates)
+     - 1,280
+     - 333.0 / 355.7 / 409.1
+     - 196.1 / 212.8 / 247.1
+   * - head registers (5 gates)
+     - 640
+     - 349.8 / 367.2 / 412.0
+     - 211.4 / 222.5 / 251.5
+   * - ``table_builder.builder_gate``
+     - 500
+     - 306.9 / 327.4 / 385.6
+     - 183.0 / 199.4 / 247.8
+   * - ``stream_out.detect_gate``
+     - 370
+     - 318.4 / 331.3 / 353.4
+     - 190.2 / 203.4 / 217.5
+   * - ``window_unit.detect_gate``
+     - 1,423
+     - 330.0 / 344.6 / 356.1
+     - 198.3 / 208.3 / 217.9
+   * - ``corner_unit.detect_gate``
+     - 4,423
+     - 342.0 / 351.2 / 387.7
+     - 204.0 / 209.7 / 232.2
+   * - ``core_control.settings_gate``
+     - 47
+     - 367.0 / 375.5 / 415.6
+     - 219.7 / 225.7 / 250.9
+   * - all sinks
+     - 10,229
+     - 306.9 / 351.4 / 483.0
+     - 183.0 / 211.7 / 314.0
+
+No part of the 176.2 ps is deliberate skew. The useful skew step of the clock tree stage delayed no
+register in this build (its log reads ``SKEW 0 registers capture later``). The 11 port registers that
+the tree stage fed from a buffer of their own, because they arrived there up to 56.8 ps after the
+mean, now sit 6.1 to 11.4 ps before it at SS and within 5 ps of it at FF. Each SRAM takes its clock
+through a buffer of its own at the pin, which puts the SRAM pins 32 to 92 ps after the mean at SS.
+None of these groups sets an end of the spread, and without them it is still 176.2 ps at SS and
+131.0 ps at FF.
+
+The early end is a gated branch. The 500 registers behind ``table_builder.builder_gate`` start at
+306.9 ps, 44.5 ps before the mean, and all gated registers together span 306.9 to 415.6 ps at SS. The
+late end is two ungated flops, ``bank_read_mux.above[127]`` and ``bank_ring.write_bank_2[9]`` (483.0
+and 480.1 ps). The tree stage's fix for long leaf nets gave them a buffer one level below their leaf
+buffer, to keep their clock slew under the limit. Without these two the latest sink is an SRAM clock
+pin at 443.5 ps (spread 136.6 ps at SS, 104.3 ps at FF). The same fix put 331 gated registers on such
+buffers, between 337.1 and 415.6 ps at SS.
+
+The local skew of a timing path is the launch register's arrival minus the capture register's, from
+the same midpoints. A positive value costs setup and a negative one costs hold. The report takes the
+worst path to every clk_core endpoint (21,614 for setup, 21,730 for hold at SS) and gives the
+worst skew over all of them and the skew on the path with the least slack:
+
+.. list-table:: Local skew on clk_core timing paths, release 1.0 build
+   :header-rows: 1
+
+   * - check
+     - worst over all endpoints
+     - on the path with the least slack
+   * - setup, SS
+     - +119.4 ps, ``bank_read_mux.above[127]`` to ``table_builder.head[2].word_register[126]`` (scan
+       input), slack 701.9 ps
+     - +14.9 ps, ``core_control.cfg_outer_bins[1]`` to ``corner_unit.corner_tap[2].select[14]`` copy 2,
+       slack 13.6 ps
+   * - setup, FF
+     - +94.3 ps, the same path, slack 792.6 ps
+     - +36.9 ps, ``stream_in.beat_data[18]`` to ``table_builder.prefix_3[16]``, slack 427.8 ps
+   * - hold, SS
+     - -136.3 ps, ``table_builder.write_data[64]`` to ``bank_ring.ring[5].memory.macro`` (``wd_in[64]``),
+       slack 171.0 ps
+     - +3.6 ps, ``bank_read_mux.row_guard_early[117]`` to
+       ``bank_read_mux.output_register[4].word_register[56]`` (scan input), slack 16.1 ps
+   * - hold, FF
+     - -103.8 ps, the same path, slack 16.0 ps
+     - -20.4 ps, ``bank_read_mux.output_register[1].word_register[92]`` to ``word_register[91]`` (scan
+       input), slack 4.3 ps
+
+The largest values are not on the critical paths. The setup one starts at a flop of the leaf split
+pair, and the hold one ends at the latest SRAM clock pin, where bit 73 of the write data has 8.1 ps of
+hold slack at FF (an estimate, because it rests on the SRAM's typical view). The thinnest hold path of
+the block at FF has 20.4 ps of skew against it, because its capture flop is on a leaf split buffer
+within its bank output register's branch. Clock gate enables are captured at the gate, ahead of its
+branch, so those paths see up to +219.2 ps at SS by construction (worst setup slack 47.7 ps).
+``report_clock_skew`` in the same session, with derates, uncertainty and CRPR, gives -222.0 ps for hold
+at SS and -159.5 ps at FF, both from a rotation mux select register into ``bank_read_mux.above[127]``.
+Slacks are those of this session, in func mode on the hand-off SPEF.
 
 Resets
 ------
