@@ -1,4 +1,27 @@
 // Behavioural model of the 256 x 128 SRAM macro for simulation.
+
+// ACCESS TRACE
+// Every access is queued with the instance name, so the testbench can check the read schedule without a
+// reference into the design. The package stays in this file because some builds read the model without
+// the testbench.
+package fakeram_trace;
+  typedef struct {
+    string name;
+    bit write;
+    logic [7:0] address;
+  } access_t;
+
+  access_t accesses [$];
+
+  function automatic void note(string name, bit write, logic [7:0] address);
+    access_t access;
+    access.name = name;
+    access.write = write;
+    access.address = address;
+    accesses.push_back(access);
+  endfunction
+endpackage
+
 module fakeram_256x128 (
   output reg  [127:0] rd_out,
   input  wire [7:0]   addr_in,
@@ -14,6 +37,7 @@ module fakeram_256x128 (
   // This one writes the word and keeps rd_out, and a write returns the old word.
   always @(posedge clk) begin
     if (ce_in) begin
+      fakeram_trace::note($sformatf("%m"), we_in, addr_in);
       if (we_in) begin
         memory[addr_in] <= wd_in;
       end

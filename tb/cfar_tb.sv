@@ -39,6 +39,9 @@ module cfar_tb;
   localparam int POLL_CYCLES = 16;
   localparam int ERROR_PRINT_LIMIT = 8;
   localparam int ERROR_LIMIT = 64;
+  localparam int BANKS = 10;
+  localparam int WRITE_DELAY = 5;              // edges from a beat's reads to its write
+  localparam int HEAD_WORDS = 5;               // words of the row above taken from the head register
 
   // COMMAND AND STATE CODES
   localparam int COMMAND_NONE = 0;
@@ -326,6 +329,8 @@ module cfar_tb;
   logic held_last = 1'b0;
   realtime grace_until = 0.0;
   bit powered_up = 0;                          // ports are judged once the power-up resets have acted
+  int word_row [BEATS];
+  int word_edge [BEATS];
   bit in_core_reset = 0;
   bit in_bus_reset = 0;
   int core_resets = 0;
@@ -575,6 +580,8 @@ module cfar_tb;
   function automatic void accept_beat(logic [63:0] data);
     int row = model_row;
     int beat = model_beat;
+    word_row[beat] = row;
+    word_edge[beat] = core_edge;
     for (int lane = 0; lane < 4; lane++) received[row][4 * beat + lane] = data[16 * lane +: 16];
     if (row >= 2 * map_set.outer_rows) begin
       update_prefix(row - map_set.outer_rows, beat);
@@ -683,6 +690,7 @@ module cfar_tb;
     out_data = m_axis_tdata;
     out_last = m_axis_tlast;
     core_edge++;
+    note_schedule();
     if (powered_up && !rst_core_n) begin
       if (ready !== 1'b0) fail("s_axis_tready is not low during core reset");
       if (out_valid !== 1'b0) fail("m_axis_tvalid is not low during core reset");
@@ -704,6 +712,101 @@ module cfar_tb;
     end
     held_data = out_data;
     held_last = out_last;
+  end
+
+  // SRAM READ SCHEDULE
+  // Each macro model queues its accesses in fakeram_trace, named by instance. The bench learns which bank
+  // an instance holds from the rows written into it, and judges every read against the beat that may
+  // arrive at that edge.
+  int bank_of [string];
+  bit schedule_judged = 0;
+  bit schedule_running = 0;
+  int schedule_resets = 0;
+  int schedule_state = WAIT_QUIET;
+  int schedule_row = 0;
+  int schedule_beat = 0;
+  settings_t schedule_set;
+  int reads_checked = 0;
+
+  // Called at each core edge before the input model moves on, so it holds the beat that may arrive now.
+  // An edge is judged only when the core ran through the previous edge, because a reset pin falling
+  // between the two leaves that edge's registered chip enables behind the model.
+  function automatic void note_schedule();
+    schedule_judged = powered_up && rst_core_n && schedule_running && core_resets == schedule_resets;
+    schedule_running = powered_up && rst_core_n;
+    schedule_resets = core_resets;
+    schedule_state = input_state;
+    schedule_row = model_row;
+    schedule_beat = model_beat;
+    schedule_set = map_set;
+  endfunction
+
+  function automatic logic [BANKS-1:0] scheduled_banks();
+    int offsets [6];
+    logic [BANKS-1:0] banks = '0;
+    if (schedule_state != IN_MAP) return banks;
+    offsets = '{1, schedule_set.outer_rows - schedule_set.guard_rows, schedule_set.outer_rows,
+                schedule_set.outer_rows + 1, schedule_set.outer_rows + schedule_set.guard_rows + 1,
+                2 * schedule_set.outer_rows + 1};
+    foreach (offsets[index]) begin
+      if (index == 0 && schedule_beat < HEAD_WORDS) continue;
+      if (schedule_row >= offsets[index]) banks[(schedule_row - offsets[index]) % BANKS] = 1'b1;
+    end
+    return banks;
+  endfunction
+
+  function automatic string banks_text(logic [BANKS-1:0] banks);
+    string text = "";
+    for (int bank = 0; bank < BANKS; bank++)
+      if (banks[bank]) text = {text, $sformatf(" %0d", bank)};
+    return text == "" ? " none" : text;
+  endfunction
+
+  // A write of word a at this edge belongs to the beat of word a accepted WRITE_DELAY edges ago.
+  function automatic void learn_bank(fakeram_trace::access_t access);
+    int bank;
+    if (!schedule_judged || word_edge[access.address] != core_edge - WRITE_DELAY) return;
+    bank = word_row[access.address] % BANKS;
+    if (!bank_of.exists(access.name)) begin
+      bank_of[access.name] = bank;
+    end else if (bank_of[access.name] != bank) begin
+      fail($sformatf("macro %s written with row %0d of bank %0d, earlier with rows of bank %0d", access.name,
+                     word_row[access.address], bank, bank_of[access.name]));
+    end
+  endfunction
+
+  function automatic void check_read(fakeram_trace::access_t access, logic [BANKS-1:0] banks);
+    reads_checked++;
+    if (banks == '0) begin
+      fail($sformatf("macro %s read word %0d, and the schedule reads no bank (%s)", access.name, access.address,
+                     schedule_state == IN_MAP ? $sformatf("row %0d beat %0d", schedule_row, schedule_beat) :
+                     "no map in progress"));
+    end else if (!bank_of.exists(access.name)) begin
+      fail($sformatf("macro %s read word %0d at row %0d beat %0d before any scheduled write", access.name,
+                     access.address, schedule_row, schedule_beat));
+    end else if (!banks[bank_of[access.name]]) begin
+      fail($sformatf("bank %0d read word %0d at row %0d beat %0d, and the schedule reads banks%s (macro %s)",
+                     bank_of[access.name], access.address, schedule_row, schedule_beat, banks_text(banks),
+                     access.name));
+    end else if (access.address != schedule_beat) begin
+      fail($sformatf("bank %0d read word %0d at row %0d beat %0d, not the word of the beat", bank_of[access.name],
+                     access.address, schedule_row, schedule_beat));
+    end
+  endfunction
+
+  // Accesses of a core edge are taken at the falling edge after it, when every model has run.
+  always @(negedge clk_core) begin : schedule_monitor
+    logic [BANKS-1:0] banks;
+    fakeram_trace::access_t access;
+    fakeram_trace::access_t reads [$];
+    banks = scheduled_banks();
+    reads.delete();
+    while (fakeram_trace::accesses.size() > 0) begin
+      access = fakeram_trace::accesses.pop_front();
+      if (access.write) learn_bank(access);
+      else reads.push_back(access);
+    end
+    if (schedule_judged) foreach (reads[index]) check_read(reads[index], banks);
   end
 
   // AHB BUS
@@ -1113,8 +1216,10 @@ module cfar_tb;
     hclk_cycles(40);
     expire_events();
     if (beats_checked > 0) $display("FIGURE latency_cycles %0d", latency_seen);
+    if (maps_completed > 0 && reads_checked == 0) fail("no SRAM read reported by the macro models");
     $display("maps started %0d, completed %0d, reported %0d, framing errors %0d, mask beats %0d, hits %0d",
              maps_started, maps_completed, maps_reported, frame_errors, beats_checked, hits_seen);
+    $display("SRAM reads checked %0d, banks known %0d", reads_checked, bank_of.size());
     if (error_count > 0) begin
       $display("BENCH FAIL %0d errors in %s", error_count, test_name);
     end else begin
@@ -2201,6 +2306,7 @@ module cfar_tb;
     set_waiting = default_settings();
     map_set = default_settings();
     foreach (map_first_edges[index]) map_first_edges[index] = 0;
+    foreach (word_edge[index]) word_edge[index] = -1000;
     watchdog_ns = test_name == "workload" ? 400000.0 : 300000.0;
     $display("test %s seed %0d core period %0.3f ns hclk phase %0.3f ns", test_name, seed, core_period, hclk_phase);
     run_clocks();
