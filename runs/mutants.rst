@@ -11,19 +11,30 @@ term, and on that commit the control draw fell below its bar (run with ``-j 3``,
    * - draw
      - caught on 1200c7e
      - caught on 12736e9
+     - caught on 8260beb
      - bar
    * - all
+     - 28 of 30
      - 28 of 30
      - 28 of 30
      - 26
    * - control
      - 13 of 20
      - 14 of 20
+     - 15 of 20
      - 14
 
 The figures after are those of ``--only lock,design,bench,mutants,coverage`` on commit 12736e9, in
 which the mutants check took 694 s and the whole run 697 s with ``-j 3``. Coverage stood at 100% of
 lines and branches, and the bench runs took 22.2 s of processor time in all.
+
+Commit 8260beb added the SRAM read schedule check described below, which catches mutant 110. The
+figures for it come from ``--only design,bench,mutants,coverage -j 2`` on 8260beb (out folder
+``m110``), in which the mutants check took 803 s. The same command on 35344f9, run just before on the
+same machine, gave 28 of 30 and 14 of 20 on the same 50 mutants, with 110 the only verdict that
+changed. Coverage stayed at 100% of lines
+and branches. The twelve bench runs took 17.0 s of processor time, against 16.4 s on 35344f9, well
+inside the 40 s budget.
 
 Checks added for survivors
 --------------------------
@@ -56,6 +67,10 @@ Checks added for survivors
      - 110
      - the command request falls after one hclk cycle
      - a STOP timed at eight delays around a map's last beat with a START waiting, registers
+   * - 12736e9
+     - 110
+     - the chip enable of bank 5 always high, so the bank reads at every edge
+     - every SRAM read must be one that the read schedule makes for the beat that may arrive, all runs
    * - 1200c7e
      - 107
      - the first stage of the core's bus-reset synchronizer stuck at 1, so the core's view of the
@@ -85,17 +100,67 @@ mode, both checks fail::
     BENCH FAIL edge 13443 at 13442.650 ns: START at the first hclk edge after scan_mode falls,
     rst_core_n pulsed in scan mode: 1 wait states
 
-Survivors
----------
-
-These are the survivors of the draw on 12736e9, which is the draw of 1200c7e less mutant 107.
+SRAM read schedule
+~~~~~~~~~~~~~~~~~~
 
 The mutant runs simulate a flattened copy of the design, one module ``cfar`` whose internal nets are
 renamed, so only the ports and the SRAM models can show a mutant there. The design check also rejects
 any reference into ``dut`` and any ``bind`` in the bench (a trial reference to
 ``dut.core_reset_sync.stage_second`` failed it with ``bench/inside``), and gatesim builds the bench
-with the same defines and plusargs as the RTL runs. The bench therefore watches the ports alone. For each survivor below we give the argument that it
-changes no port under the operating conditions of the specification. These are arguments, not runs.
+with the same defines and plusargs as the RTL runs. Mutant 110 changes no port, but its bank reads at
+every edge, and the macro model sees that.
+
+The project's model of fakeram_256x128 now queues every access it takes (instance name, write enable,
+word) in a package, ``fakeram_trace``, and the bench empties the queue at each falling clk_core edge.
+The bench cannot name the instances, so it learns the bank of each one from its writes. A write of word
+b belongs to the beat of word b accepted five edges earlier, and that beat's row w gives bank w mod 10.
+Each read is then judged against the beat that may arrive at that edge, as the specification gives it
+in *Table builder and bank ring*:
+
+- outside a map no bank is read
+- in row w at beat b, the banks of rows w-(Ro-Rg), w-Ro, w-Ro-1, w-Ro-Rg-1 and w-2Ro-1, and of row w-1
+  from beat 5 on, are read where the row is not negative, all at word b
+
+An edge is not judged if rst_core_n has fallen since the edge before it, because the chip enables of
+that edge were registered before the reset. All twelve runs pass on the RTL, judging between 48,933
+and 776,709 reads each.
+
+On mutant 110 the check fails at the first judged edge after the power-up resets, before any map.
+The mutants check recorded it on ``+test=extremes_small``::
+
+    BENCH FAIL edge 61 at 61.000 ns: macro cfar_tb.dut.bank_ring.ring[5].memory.macro read word 0, and
+    the schedule reads no bank (no map in progress)
+
+We also built the bench on the mutants check's ``mutated.v`` of the 35344f9 run and ran
+``+test=workload`` and ``+test=bus_reset`` with ``+signoff_mutant=110``, which failed with the same
+line, and with ``+signoff_mutant=150``, which passed. To see the rule inside a map fail as well, a
+trial build of the bench (not committed) took the row above from the head register up to beat 5
+instead of beat 4. On the RTL, ``+test=bins_sweep`` then failed at beat 5 of rows 1 and 2, its first
+two lines::
+
+    BENCH FAIL edge 542 at 542.000 ns: macro cfar_tb.dut.bank_ring.ring[0].memory.macro read word 5, and
+    the schedule reads no bank (row 1 beat 5)
+    BENCH FAIL edge 798 at 798.000 ns: bank 1 read word 5 at row 2 beat 5, and the schedule reads banks 0
+    (macro cfar_tb.dut.bank_ring.ring[1].memory.macro)
+
+The package first stood in the bench. The design check passed that (14 of 14 items), but the model
+then no longer builds without the bench, as the macros check builds it, with ``fakeram_256x128`` as
+the top. Verilator, run by hand with the command line of that build from the release run, on a copy
+of the tree in the build folder, printed::
+
+    %Error: /var/cache/wt-m110-build/scratchA/sim/fakeram_256x128.v:19:7: Package/class for ':: reference'
+    not found: 'fakeram_trace'
+
+The package therefore stands in the model's own file, ahead of the module, and the same build passes.
+The design check passes it with ``bench/inside`` at 0 places and ``rtl/system_tasks`` at 0 system
+tasks. The trace changes no pin of the model, and the coverage check leaves models out.
+
+Survivors
+---------
+
+These are the survivors of the draw on 8260beb, which is the draw of 1200c7e less mutants 107 and 110.
+For each one we give the argument that it changes no port or SRAM read under the operating conditions
+of the specification. These are arguments, not runs.
 
 - 10: the test enable of the corner unit's clock gate inverted, so its delay lines shift while idle
   (and, with scan_en high, are gated like the others). The detection gate opens with the map and
@@ -126,12 +191,9 @@ changes no port under the operating conditions of the specification. These are a
   and the builder gate stays open. The builder clears its carry as the first beat of each row enters
   the prefix stage, and nothing it computes while idle is written, because the bank writes follow the
   accepted beats.
-- 110: the chip enable of bank 5 always high. The macro then reads at the read address in every
-  cycle, and its output register loads only after a scheduled read, so the extra reads are never
-  selected.
 
 In an earlier draw the same changes stood as 26 (the ``above`` mux at lane 3, bit 30), 105 (the
-builder gate always open) and 108 (one chip enable always on).
+builder gate always open) and 108 (one chip enable always on, the change that 110 made here).
 
 Map done with a slow hclk
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -149,4 +211,7 @@ Not run
 -------
 
 Gate-level simulation, because this build holds no synthesized or routed netlist. The new checks
-reach no internal net, so they need no guard there.
+reach no internal net, so they need no guard there. The read schedule check takes the instance names
+from the model and the banks from the writes, so the netlists' names do not matter to it. The lock
+check was not in the 8260beb run, and the macros check needs the layout, so the model's build without
+the bench was only repeated by hand as above.
