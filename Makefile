@@ -173,7 +173,7 @@ views: handoff gds
 	ln -f $(BUILD)/final.gds $(VIEWS)/cfar.gds
 
 # OWN CHECKS ON THE LAYOUT
-.PHONY: check-fanout scan-shift metrics stage-slack readback signoff
+.PHONY: check-fanout scan-shift metrics stage-slack readback flat-timing signoff
 
 check-fanout: handoff
 	CFAR_DATABASE=$(BUILD)/cloned.odb $(OPENROAD) tests/fanout/check_fanout.tcl
@@ -207,6 +207,36 @@ readback: views
 	done; \
 	test $$failed = 0
 
+# The hand-off netlist and SPEF under a top with a register on every port, timed flat at SS and FF in each mode beside
+# the block alone. FLAT_SDC_DIR points the check at other SDC files, FLAT_TOP_FLAGS passes options to the top's
+# generator (--clock-driver CELL).
+FLAT := $(BUILD)/flat
+FLAT_SDC_DIR ?= $(VIEWS)
+FLAT_TOP_FLAGS ?=
+
+flat-timing: views
+	@test -n "$(VIEW_MODES)" || { echo "FLAT FAIL: no modes read from signoff/cfar.toml"; exit 1; }
+	@mkdir -p $(FLAT) $(LOGS)
+	$(PYTHON) tests/flat/top_netlist.py $(VIEWS)/cfar.v $(FLAT_SDC_DIR)/cfar_$(firstword $(VIEW_MODES)).sdc \
+	  $(FLAT)/cfar_top.v --spef $(VIEWS)/cfar.spef $(FLAT)/cfar_top.spef $(FLAT_TOP_FLAGS)
+	@failed=0; \
+	for mode in $(VIEW_MODES); do \
+	  for corner in SS FF; do \
+	    rm -f $(FLAT)/block_$${mode}_$$corner.tsv; \
+	    for view in block flat; do \
+	      log=$(LOGS)/flat_$${view}_$${mode}_$$corner.log; \
+	      CFAR_FLAT_VIEW=$$view CFAR_FLAT_MODE=$$mode CFAR_FLAT_CORNER=$$corner CFAR_VIEWS=$(VIEWS) \
+	        CFAR_FLAT_SDC=$(FLAT_SDC_DIR)/cfar_$$mode.sdc CFAR_KIT=$(BUILD)/kit CFAR_FLAT_DIR=$(FLAT) \
+	        taskset -c $(BACKEND_CPUS) sta -no_init -no_splash -threads $(NUM_CORES) -exit tests/flat/flat_timing.tcl \
+	        > $$log 2>&1 || failed=1; \
+	      if [ $$view = flat ]; then sed -n '/^Flat timing/,/^worst internal hold, flat/p' $$log; fi; \
+	      grep '^FLAT' $$log || { echo "FLAT FAIL $$mode $$corner ($$view): no result, see $$log"; failed=1; }; \
+	    done; \
+	  done; \
+	done; \
+	if [ $$failed = 0 ]; then echo "FLAT PASS: no internal hold below zero in the flat run"; \
+	else echo "FLAT FAIL: see the lines above and $(LOGS)/flat_*.log"; exit 1; fi
+
 # Everything from a clean checkout to GDS, then the sign-off command and our own checks. Each own check runs even
 # when an earlier one fails, and the target fails if any did.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
@@ -214,7 +244,7 @@ SIGNOFF_FLAGS ?=
 
 signoff: gds views
 	signoff run signoff/cfar.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || touch $(BUILD)/signoff.failed
-	for check in check-fanout scan-shift metrics stage-slack reset-x readback; do \
+	for check in check-fanout scan-shift metrics stage-slack reset-x readback flat-timing; do \
 	  $(MAKE) $$check || { echo "$$check FAILED"; touch $(BUILD)/signoff.failed; }; \
 	done
 	! test -e $(BUILD)/signoff.failed || { rm -f $(BUILD)/signoff.failed; echo "make signoff: FAIL"; exit 1; }
