@@ -139,3 +139,13 @@ cell area, which leaves the taps out.
      - PASS (116 windows), 0 router markers
      - 8,538 (sign-off)
      - release.rst
+   * - flat timing under a generated top, release 1.0 database
+     - 8427665 (database), 4af33b5 (check)
+     - make flat-timing, func and shift at SS and FF; FLAT PASS
+     - +13.6 (func SS, flat and alone)
+     - not measured
+     - +4.3 (FF, flat and alone)
+     - n/a
+     - n/a
+     - n/a
+     - flat_timing.rst
