@@ -19,6 +19,7 @@ outline, pin map, supply pins                          ``openroad -python -no_in
                                                        build/cfar/handoff.odb``
 clock insertion delay and skew                         ``make clock-report``
 port-group slack                                       ``make port-slack`` (after ``make signoff``)
+flat timing under a top                                ``make flat-timing``
 static IR drop                                         items ``ir:drop/VDD`` and ``ir:drop/VSS`` of the sign-off
                                                        report
 scan chain lengths                                     ``tests/scan_shift/run.sh`` (it prints them)
@@ -338,15 +339,78 @@ must be balanced to the mean insertion delay above. The outputs change at least 
 arrival at FF, which is the hold the receiving flops can take.
 
 Inside the block the worst hold at FF is +4.3 ps, on a scan path between neighbouring flops of one
-output register. The sign-off command's notes for this kit (*closing*, ASAP7 at 20,000 cells and more)
-give 4 to 6 ps less hold inside a block under a flat top than for the block alone. The top's flat
-timing can therefore show small internal hold misses, which the top must repair or which need one more
-ECO round of the block.
+output register. Timed flat under a top, the block's internal hold and setup equal those of the block
+alone at SS and FF in both modes, to within 0.01 ps. The measured flat-to-block hold difference is
+therefore 0 ps, in place of the 4 to 6 ps that the sign-off command's notes for this kit give, and the
+top does not need to keep a hold margin for paths inside the block.
+
+Flat timing with a top
+----------------------
+
+``make flat-timing`` reads the hand-off netlist and SPEF under a top that it writes from the port
+list. A root buffer drives each clock port through the SDC's driving cell (BUFx4_ASAP7_75t_R), which
+gives the port slew of the clock table. A branch of buffers and a wire of assigned delay clock the
+top registers at the mean arrival at the block's registers. Every port has a DFFHQNx1_ASAP7_75t_R on
+the top, and a late-only wire delay makes the top side of each port path take exactly the budget on
+the setup side, while hold sees the bare register next to the pin. The flat run takes its clocks,
+derates, uncertainties and case analysis from the same SDC as the block alone, prints every figure
+beside the block alone's, and fails when an endpoint inside the block has negative hold. It ran at SS
+and FF in both modes on the release 1.0 database (run record *Flat timing with a top level*) and
+passed:
+
+.. list-table:: Worst slack in func mode, block alone and flat, ps
+   :header-rows: 1
+
+   * - paths
+     - setup, SS alone
+     - setup, SS flat
+     - hold, FF alone
+     - hold, FF flat
+   * - internal
+     - +13.6
+     - +13.6
+     - +4.3
+     - +4.3
+   * - ``s_axis`` inputs
+     - +62.7
+     - +15.3
+     - +10.3
+     - +61.4
+   * - ``s_axis_tready``
+     - +114.7
+     - +75.4
+     - +153.1
+     - +119.8
+   * - ``m_axis`` outputs
+     - +69.9
+     - +32.7
+     - +51.0
+     - +11.1
+   * - AHB inputs
+     - +1,764.1
+     - +1,718.0
+     - +7.7
+     - +57.6
+   * - AHB outputs
+     - +1,617.1
+     - +1,588.9
+     - +55.7
+     - +28.9
+
+The block-alone figures come from the plain hand-off SDC and differ from those of the port table above
+by up to 2.3 ps. Port paths lose 13 to 47 ps of setup in the flat run. In the block alone each counts its clock
+from a reference register inside the block and is credited with the derates of the tree that this
+register shares with the other end, while the top's registers share only the top's root buffer with
+the block. Hold on the outputs falls by the same credit and the capturing register's hold time, to
++11.1 ps at FF on ``m_axis``, and hold on the inputs rises by the launching register's clock-to-output.
+A clock driver with 4.5 times the port slew at SS (HB1xp67_ASAP7_75t_R) moved the internal hold by
+0.4 ps at most.
 
 What was not checked
 --------------------
 
-- Flat timing of the top with the block. The block is timed only against its own SDC.
+- Flat timing with the chip's own top, its parasitics and its clock tree. The flat run uses a generated
+  top whose nets are ideal apart from the block's port nets.
 - Shift-mode port paths, and any port group at TT. Sign-off times them, but they are not in the tables
   above.
 - Crosstalk and dynamic IR drop, which the installed tools do not analyse.
