@@ -22,10 +22,11 @@ One item stays open in signoff/pending. The eight reset synchronizer flops are k
 chains (`full_scan`), because no ASAP7 scan flop has an asynchronous reset, and the faults on them and
 their reset gates are not testable by scan.
 
-Hold at FF is +4.3 ps. We aim at +5 ps for the chip's flat timing, which can read a block's internal
-hold a few ps lower than the block alone. This is an aim, not a limit, and it was missed by 0.7 ps.
+Hold at FF is +4.3 ps. We aim at +5 ps for the chip's flat timing, for which the kit's notes expect a
+block's internal hold a few ps lower than the block alone. This is an aim, not a limit, and it was missed by 0.7 ps.
 The ECO's hold repair judged the two thinnest paths on estimated parasitics and left them unrepaired.
-The cause and the fix for a later release are in runs/frozen_route.rst.
+The cause and the fix for a later release are in runs/frozen_route.rst. Timed flat under a generated top
+(`make flat-timing`, runs/flat_timing.rst), the release database read the same +4.3 ps inside the block.
 
 Every figure in the table comes from the release run at commit 8427665. Figures that rest on the
 SRAM's typical-only view are estimates.
@@ -124,7 +125,8 @@ project's own checkout.
 the hand-off database, the GDS and the hand-off views, then runs `signoff run signoff/cfar.toml` and
 the own checks: fanout on the cloned and hand-off databases, the scan shift simulation through all
 nine chains, SLVT share and utilization of the L, the stage slack table, the four-state reset
-simulation, and the readback of the plain SDC against sign-off's worst slack. The target fails if the
+simulation, the readback of the plain SDC against sign-off's worst slack, and flat timing under a
+generated top beside the block alone. The target fails if the
 command or any own check fails. Stages rerun when the content of their inputs changes. From a clean
 checkout with an empty build folder the release run took 2 hours 47 minutes on 8 cores, 112 minutes of it in the
 route stage.
@@ -135,7 +137,7 @@ route stage.
 |---|---|
 | rtl/ | Verilog, one module per file |
 | sim/ | simulation model of the SRAM |
-| tb/, tests/ | testbench, generated model vectors, reset and floorplan checks, clock, port and pin reports |
+| tb/, tests/ | testbench, generated model vectors, reset and floorplan checks, clock, port and pin reports, flat timing |
 | model/ | Python reference model with its self-test |
 | constraints/ | SDC for the func and shift modes |
 | flow/ | ORFS synthesis settings and our own OpenROAD stages |
@@ -143,5 +145,6 @@ route stage.
 | runs/ | run table, run records and the layout picture |
 | signoff/ | sign-off configuration, locked limits and open items |
 
-The block is one flat level with no hardened partition inside it, so there is no hierarchy for an own
-flat-timing check to cross. Timing with the chip's top level is outside this repository.
+The block is one flat level with no hardened partition inside it. `make flat-timing` times it under a
+generated top with a register on every port, and timing with the chip's own top level is outside this
+repository.
