@@ -1,8 +1,3 @@
-# Hold ECO on the routed and filled database. Each round extracts the database as it stands, times both modes at
-# FF and SS as sign-off does (one corner a session, tests in flow/hold_timing.tcl), puts a buffer in front of every
-# endpoint under the margin at its load pin, places it beside the endpoint and routes the changed nets only.
-# repair_timing -hold is not used here, because it replaces the extracted parasitics of nets near its changes by
-# estimates and judged the worst scan paths of release 1.0 at +10.9 ps where extraction gives +4.3 ps.
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] corners.tcl]
 set reports $build/reports
@@ -92,6 +87,7 @@ proc worst_hold {worst} {
 # point its old wires take up. That net's wires are destroyed too and the route is run again.
 proc route_changed_nets {round} {
   global block reports
+  set stopped {}
   for {set attempt 1} {$attempt <= 10} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {
@@ -104,7 +100,11 @@ proc route_changed_nets {round} {
     if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $output line pin_name]} {
       error $reason
     }
-    set iterm [$block findITerm [string map {\\ {}} $pin_name]]
+    if {[lsearch -exact $stopped $pin_name] >= 0} {
+      error "the router stopped at $pin_name again after its net was routed again"
+    }
+    lappend stopped $pin_name
+    set iterm [$block findITerm $pin_name]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
       error "no net on $pin_name, which the router could not reach"
     }
@@ -122,6 +122,9 @@ proc route_changed_nets {round} {
 }
 
 # ROUNDS
+# Each round extracts, times and buffers the endpoints under the margin at their load pins. repair_timing -hold
+# is not used, because it replaces the extracted parasitics of nets near its changes by estimates, and so judged
+# the thinnest scan paths of release 1.0 at +10.9 ps where extraction gives +4.3 ps.
 file delete $reports/eco_hold.rpt
 remove_fillers
 set added 0

@@ -1,5 +1,3 @@
-# Timing of one mode at one corner, as sign-off times it: one corner loaded, the extracted SPEF, the mode's own
-# constraints. Writes the worst slacks and every hold endpoint under CFAR_HOLD_LIST_MARGIN (ps) to CFAR_TIMING_OUT.
 # The sequential libraries are read through the run-time copies in build/cfar/kit, without the clock gate's
 # falling-arc condition, because with it OpenSTA leaves every gated register unclocked in shift mode.
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
