@@ -5,20 +5,15 @@
 // reference into the design. The package stays in this file because some builds read the model without
 // the testbench.
 package fakeram_trace;
-  typedef struct {
-    string name;
-    bit write;
-    logic [7:0] address;
-  } access_t;
+  // Parallel queues rather than a queue of structs, which Icarus Verilog does not support.
+  string names [$];
+  bit writes [$];
+  int addresses [$];
 
-  access_t accesses [$];
-
-  function automatic void note(string name, bit write, logic [7:0] address);
-    access_t access;
-    access.name = name;
-    access.write = write;
-    access.address = address;
-    accesses.push_back(access);
+  function automatic void trace_access(string name, bit write, logic [7:0] address);
+    names.push_back(name);
+    writes.push_back(write);
+    addresses.push_back(address);
   endfunction
 endpackage
 
@@ -30,6 +25,8 @@ module fakeram_256x128 (
   input  wire         clk,
   input  wire         ce_in
 );
+  // Icarus Verilog takes a package function only through an import.
+  import fakeram_trace::*;
 
   reg [127:0] memory [0:255];
 
@@ -37,7 +34,7 @@ module fakeram_256x128 (
   // This one writes the word and keeps rd_out, and a write returns the old word.
   always @(posedge clk) begin
     if (ce_in) begin
-      fakeram_trace::note($sformatf("%m"), we_in, addr_in);
+      trace_access($sformatf("%m"), we_in, addr_in);
       if (we_in) begin
         memory[addr_in] <= wd_in;
       end

@@ -718,6 +718,12 @@ module cfar_tb;
   // Each macro model queues its accesses in fakeram_trace, named by instance. The bench learns which bank
   // an instance holds from the rows written into it, and judges every read against the beat that may
   // arrive at that edge.
+  typedef struct {
+    string name;
+    bit write;
+    int address;
+  } access_t;
+
   int bank_of [string];
   bit schedule_judged = 0;
   bit schedule_running = 0;
@@ -763,7 +769,7 @@ module cfar_tb;
   endfunction
 
   // A write of word a at this edge belongs to the beat of word a accepted WRITE_DELAY edges ago.
-  function automatic void learn_bank(fakeram_trace::access_t access);
+  function automatic void learn_bank(access_t access);
     int bank;
     if (!schedule_judged || word_edge[access.address] != core_edge - WRITE_DELAY) return;
     bank = word_row[access.address] % BANKS;
@@ -775,7 +781,7 @@ module cfar_tb;
     end
   endfunction
 
-  function automatic void check_read(fakeram_trace::access_t access, logic [BANKS-1:0] banks);
+  function automatic void check_read(access_t access, logic [BANKS-1:0] banks);
     reads_checked++;
     if (banks == '0) begin
       fail($sformatf("macro %s read word %0d, and the schedule reads no bank (%s)", access.name, access.address,
@@ -797,12 +803,14 @@ module cfar_tb;
   // Accesses of a core edge are taken at the falling edge after it, when every model has run.
   always @(negedge clk_core) begin : schedule_monitor
     logic [BANKS-1:0] banks;
-    fakeram_trace::access_t access;
-    fakeram_trace::access_t reads [$];
+    access_t access;
+    access_t reads [$];
     banks = scheduled_banks();
     reads.delete();
-    while (fakeram_trace::accesses.size() > 0) begin
-      access = fakeram_trace::accesses.pop_front();
+    while (fakeram_trace::names.size() > 0) begin
+      access.name = fakeram_trace::names.pop_front();
+      access.write = fakeram_trace::writes.pop_front();
+      access.address = fakeram_trace::addresses.pop_front();
       if (access.write) learn_bank(access);
       else reads.push_back(access);
     end

@@ -38,7 +38,7 @@ lengths=$(awk -F '\t' 'NR > 1 { count[$1]++ } END { for (chain = 0; chain < 9; c
 echo "expected lengths: $lengths"
 
 # SIMULATION
-iverilog -o "$work/scan_shift.vvp" -s scan_shift_tb \
+iverilog -g2012 -o "$work/scan_shift.vvp" -s scan_shift_tb \
   "$here/scan_shift_tb.v" "$here/scan_flop_delay.v" "$work/netlist_sim.v" \
   "$here/../../sim/fakeram_256x128.v" "$models/empty.v" \
   "$models"/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_RVT_TT_201020.v "$models/asap7sc7p5t_SEQ_RVT_TT_220101.v" \
