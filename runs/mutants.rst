@@ -155,6 +155,14 @@ The package therefore stands in the model's own file, ahead of the module, and t
 The design check passes it with ``bench/inside`` at 0 places and ``rtl/system_tasks`` at 0 system
 tasks. The trace changes no pin of the model, and the coverage check leaves models out.
 
+CI then failed in the four-state reset test, whose Icarus Verilog build of the model printed
+``sorry: Unpacked structs not supported`` and a syntax error at the package-scoped call. In f292fb0
+the package holds three parallel queues and the module imports it, the scan shift simulation is built
+with ``-g2012`` as well, and both Icarus builds pass (tests/reset_x, and tests/scan_shift on the release
+1.0 hand-off netlist). ``signoff run --only design,bench,coverage,mutants,macros,gatesim,power -j 6``
+on f292fb0 with the release 1.0 layout passed all seven checks, with the same draw as on 8260beb
+(28 of 30, control 15 of 20).
+
 Survivors
 ---------
 
@@ -213,5 +221,4 @@ Not run
 Gate-level simulation, because this build holds no synthesized or routed netlist. The new checks
 reach no internal net, so they need no guard there. The read schedule check takes the instance names
 from the model and the banks from the writes, so the netlists' names do not matter to it. The lock
-check was not in the 8260beb run, and the macros check needs the layout, so the model's build without
-the bench was only repeated by hand as above.
+check was not in the 8260beb run. The macros, gatesim and power checks ran on f292fb0 as above.
