@@ -218,7 +218,7 @@ gives 10 MHz as the lowest supported hclk rate, which leaves a margin of about s
 Not run
 -------
 
-Gate-level simulation, because this build holds no synthesized or routed netlist. The new checks
-reach no internal net, so they need no guard there. The read schedule check takes the instance names
-from the model and the banks from the writes, so the netlists' names do not matter to it. The lock
-check was not in the 8260beb run. The macros, gatesim and power checks ran on f292fb0 as above.
+The 8260beb run held no gate-level simulation, because its build had no netlist. The gatesim check
+on f292fb0 ran the bench on the synthesized and routed netlists of release 1.0 and passed. The read
+schedule check takes the instance names from the model and the banks from the writes, so the
+netlists' names do not matter to it. The lock check was in neither run.
