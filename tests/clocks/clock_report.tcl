@@ -48,20 +48,7 @@ foreach clock {clk_core hclk} {
 }
 
 # TABLE
-proc print_table {header rows} {
-  set widths [lmap title $header { string length $title }]
-  foreach row $rows {
-    set widths [lmap width $widths value $row { expr {max($width, [string length $value])} }]
-  }
-  set rule [join [lmap width $widths { string repeat = $width }] "  "]
-  puts $rule
-  puts [string trimright [join [lmap width $widths title $header { format %-*s $width $title }] "  "]]
-  puts $rule
-  foreach row $rows {
-    puts [string trimright [join [lmap width $widths value $row { format %-*s $width $value }] "  "]]
-  }
-  puts $rule
-}
+source [file join [file dirname [info script]] .. sta table.tcl]
 
 puts "Clock insertion delay from the clock port, func mode, propagated, in ps."
 puts "Parasitics from $::env(CFAR_SPEF)."

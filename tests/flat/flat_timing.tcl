@@ -551,24 +551,11 @@ foreach check {setup hold} {
   }
 }
 
+source [file join [file dirname [info script]] .. sta table.tcl]
 set header {"figure, ps" "block alone" flat "flat - alone"}
-set widths [lmap title $header { string length $title }]
-foreach row $rows {
-  set widths [lmap width $widths value $row { expr {max($width, [string length $value])} }]
-}
-set rule [join [lmap width $widths { string repeat = $width }] "  "]
-proc line {widths values} {
-  return [string trimright [join [lmap width $widths value $values { format %-*s $width $value }] "  "]]
-}
 puts "Flat timing of cfar_top with u_cfar from $views, $mode mode at $corner, SDC $sdc."
 puts ""
-puts $rule
-puts [line $widths $header]
-puts $rule
-foreach row $rows {
-  puts [line $widths $row]
-}
-puts $rule
+print_table $header $rows
 puts "worst internal hold, block alone: [dict get $alone {internal hold path}]"
 puts "worst internal hold, flat: [dict get $figures {internal hold path}]"
 

@@ -123,23 +123,9 @@ foreach {group direction bases} $groups {
 }
 
 # TABLE
+source [file join [file dirname [info script]] .. sta table.tcl]
 set header {group check "slack, ps" from "sign-off lists" "worst path"}
-set widths [lmap title $header { string length $title }]
-foreach row $rows {
-  set widths [lmap width $widths value [lrange $row 0 end-1] { expr {max($width, [string length $value])} }]
-}
-lset widths end [string length [lindex $header end]]
-set rule [join [lmap width $widths { string repeat = $width }] "  "]
-proc line {widths values} {
-  return [string trimright [join [lmap width $widths value $values { format %-*s $width $value }] "  "]]
-}
 puts "Worst slack of each port group, func mode at $corner, propagated clocks, parasitics from $::env(CFAR_SPEF)."
 puts ""
-puts $rule
-puts [line $widths $header]
-puts $rule
-foreach row $rows {
-  puts [line $widths $row]
-}
-puts $rule
+print_table $header $rows 1
 puts "PORT SLACK PASS $corner"
