@@ -6,21 +6,16 @@ set flow_dir [file dirname [info script]]
 
 # Both the chip's 5 ps and 1 ps between this stage's timing and sign-off's
 set hold_margin 6.0
-set hold_buffer BUFx2_ASAP7_75t_R
-# A buffer costs a D input about 15 ps of setup at SS, so a data endpoint with less setup slack than this is left
-# alone and reported.
+# A slower flavour costs the launching register's paths some 10 ps of setup at SS, so a register with less setup
+# slack than this on its output or inputs is left alone and reported.
 set setup_reserve 40.0
 set max_rounds 3
-set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
-  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-
-# ROUTING SETTINGS
-# The same layers and adjustment as the route stage, since a session does not keep them in the database.
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+# Flavours from the fastest to the slowest. They share footprint and pins, so a swap needs no placement or routing.
+set flavours {SL L R}
 
 # Extracts the database as it stands, times both modes at both corners in sessions of their own, and returns the
-# worst slacks and every endpoint under the margin with its worst slack over the modes and corners.
+# worst slacks and every endpoint under the margin with its worst slack over the modes and corners and that
+# path's startpoint.
 proc time_round {round} {
   global build flow_dir hold_margin reports
   write_db $build/eco_hold_$round.odb
@@ -43,9 +38,9 @@ proc time_round {round} {
             dict set worst $mode $corner [lindex $fields 1] [lindex $fields 2]
           }
           endpoint {
-            lassign $fields kind pin slack
-            if {![dict exists $endpoints $pin] || $slack < [dict get $endpoints $pin]} {
-              dict set endpoints $pin $slack
+            lassign $fields kind pin slack setup start
+            if {![dict exists $endpoints $pin] || $slack < [lindex [dict get $endpoints $pin] 0]} {
+              dict set endpoints $pin [list $slack $start]
             }
           }
           default {
@@ -83,51 +78,14 @@ proc worst_hold {worst} {
   return [tcl::mathfunc::min {*}$values]
 }
 
-# A detailed route in a new session can stop with DRT-1231 on a pin of a net that was not touched, whose access
-# point its old wires take up. That net's wires are destroyed too and the route is run again.
-proc route_changed_nets {round} {
-  global block reports
-  set stopped {}
-  for {set attempt 1} {$attempt <= 10} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {
-      detailed_route -output_drc $reports/eco_hold_drc_$round.rpt -drc_report_iter_step 5 -verbose 1
-    } reason]
-    set output [utl::teeStringEnd]
-    if {!$failed} {
-      return
-    }
-    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $output line pin_name]} {
-      error $reason
-    }
-    if {[lsearch -exact $stopped $pin_name] >= 0} {
-      error "the router stopped at $pin_name again after its net was routed again"
-    }
-    lappend stopped $pin_name
-    set iterm [$block findITerm $pin_name]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error "no net on $pin_name, which the router could not reach"
-    }
-    set net [$iterm getNet]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    puts "ECO HOLD route attempt $attempt stopped at $pin_name, [$net getName] routed again"
-    set summary [open $reports/eco_hold.rpt a]
-    puts $summary "round $round route attempt $attempt stopped at $pin_name, [$net getName] routed again"
-    close $summary
-  }
-  error "detailed route of round $round stopped in every attempt"
-}
-
 # ROUNDS
-# Each round extracts, times and buffers the endpoints under the margin at their load pins. repair_timing -hold
-# is not used, because it replaces the extracted parasitics of nets near its changes by estimates, and so judged
-# the thinnest scan paths of release 1.0 at +10.9 ps where extraction gives +4.3 ps.
+# Each round extracts and times the database and gives the register that launches each endpoint under the margin
+# the next slower threshold voltage. Buffers at the load pins were tried first: they reached +6.5 ps, but the
+# detailed route of their nets in a session of its own rerouted 206 other nets and cost 0.9 ps of setup at SS.
+# repair_timing -hold is not used, because it replaces the extracted parasitics of nets near its changes by
+# estimates, and so judged the thinnest scan paths of release 1.0 at +10.9 ps where extraction gives +4.3 ps.
 file delete $reports/eco_hold.rpt
-remove_fillers
-set added 0
+set swapped 0
 set previous_worst ""
 for {set round 0} {1} {incr round} {
   lassign [time_round $round] worst endpoints
@@ -145,92 +103,53 @@ for {set round 0} {1} {incr round} {
   }
   set previous_worst $worst_hold
 
-  # BUFFERS AT THE LOAD PINS
-  # The session reads the round's parasitics only to judge the setup slack of each endpoint.
+  # SLOWER LAUNCHING REGISTERS
+  # The session reads the round's parasitics only to judge the setup slack around each launching register.
   foreach scene {slow fast} {
     read_spef -corner $scene $build/eco_hold_$round.spef
   }
-  global_route -start_incremental
-  set new_cells {}
-  set changed_nets {}
-  dict for {name slack} $endpoints {
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} {
-      puts "ECO HOLD port $name at $slack ps is not repaired here"
+  set summary [open $reports/eco_hold.rpt a]
+  set changed 0
+  set seen {}
+  dict for {name record} $endpoints {
+    lassign $record slack start
+    set start_pin [get_pins -quiet $start]
+    if {$start_pin eq ""} {
+      puts $summary "round $round $name at $slack ps left alone, launched from port $start"
       continue
     }
-    set setup [get_property $pin slack_max]
+    set inst [[sta::sta_to_db_pin $start_pin] getInst]
+    set inst_name [$inst getName]
+    if {[lsearch -exact $seen $inst_name] >= 0} continue
+    lappend seen $inst_name
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> stem flavour] || $flavour eq [lindex $flavours end]} {
+      puts $summary "round $round $name at $slack ps left alone, $inst_name is $master"
+      continue
+    }
+    set setup [tcl::mathfunc::min {*}[lmap pin [get_pins -of_objects [get_cells -of_objects $start_pin]] {
+      get_property $pin slack_max
+    }]]
     if {$setup < $setup_reserve} {
-      puts "ECO HOLD $name at $slack ps left alone, setup slack $setup ps"
+      puts $summary "round $round $name at $slack ps left alone, setup slack at $inst_name $setup ps"
       continue
     }
-    set iterm [sta::sta_to_db_pin $pin]
-    set driven [$iterm getNet]
-    incr added
-    lassign [$iterm getAvgXY] found x y
-    insert_buffer -buffer_cell $hold_buffer -load_pins $pin -buffer_name hold_eco_ -net_name hold_eco_net_ \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-    # insert_buffer appends a number to the names that it is given, so the new cell is found from the pin.
-    set buffered [$iterm getNet]
-    set cell ""
-    foreach net_pin [$buffered getITerms] {
-      if {[$net_pin isOutputSignal]} {
-        set cell [$net_pin getInst]
-      }
+    set slower $stem[lindex $flavours [expr {[lsearch -exact $flavours $flavour] + 1}]]
+    if {![$inst swapMaster [$db findMaster $slower]]} {
+      error "$inst_name cannot take $slower"
     }
-    if {$cell eq "" || [[$cell getMaster] getName] ne $hold_buffer} {
-      error "no $hold_buffer drives $name after insert_buffer"
-    }
-    lappend new_cells $cell
-    lappend changed_nets $driven $buffered
-    puts "ECO HOLD $name at $slack ps: [$cell getName] on [$driven getName]"
-    set summary [open $reports/eco_hold.rpt a]
-    puts $summary "round $round [$cell getName] $hold_buffer before $name, hold $slack ps, setup $setup ps"
-    close $summary
+    incr swapped
+    incr changed
+    puts $summary "round $round $inst_name $master -> $slower for $name, hold $slack ps, setup $setup ps"
+    puts "ECO HOLD $inst_name $master -> $slower for $name at $slack ps"
   }
-  if {[llength $new_cells] == 0} {
-    global_route -end_incremental
+  close $summary
+  if {$changed == 0} {
     puts "ECO HOLD nothing that can be repaired"
     break
   }
-
-  # PLACEMENT
-  # Every other cell is locked, so the new buffers take free sites beside their endpoints.
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[lsearch -exact $new_cells $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  foreach inst $new_cells {
-    $inst setPlacementStatus PLACED
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-
-  # ROUTING OF THE CHANGED NETS
-  foreach net $changed_nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  global_route -end_incremental -congestion_report_file $reports/congestion_eco_hold_$round.rpt
-  route_changed_nets $round
-  if {[file size $reports/eco_hold_drc_$round.rpt] > 0} {
-    error "router markers left in round $round, see $reports/eco_hold_drc_$round.rpt"
-  }
 }
-
-# FILL
-filler_placement $fill_cells
-check_placement -verbose
-global_connect
 
 write_db $build/eco_hold.odb
 write_def $build/eco_hold.def
-puts "ECO HOLD $added buffers added"
+puts "ECO HOLD $swapped registers swapped"
