@@ -8,8 +8,8 @@ hand-off database: GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC. Ports 
 defined in *Woolerwater-CFAR interface*, the behaviour behind them in *Woolerwater-CFAR block
 specification*.
 
-The figures below were measured on the release 1.0 database, built by ``make signoff`` from an empty
-build folder at commit 8427665, which gave SIGNOFF PASS (run record *Release 1.0 run*). Each can be
+The figures below were measured on the release 1.1 database, built by ``make signoff`` from an empty
+build folder at commit 5d793c1, which gave SIGNOFF PASS (run record *Release 1.1 run*). Each can be
 made again with the command in the table:
 
 =====================================================  ========================================================
@@ -167,7 +167,7 @@ at SS, because the block's tree was built and timed with it.
 
 The clk_core skew is broken down below by the branch that clocks each sink. A gated register counts
 under its clock gate, and no sink is in two groups. The figures come from ``make clock-report`` on the
-release 1.0 build (commit 8427665, build/cfar/handoff.odb with its handoff.spef and the clock tree
+release 1.1 build (commit 5d793c1, build/cfar/handoff.odb with its handoff.spef and the clock tree
 stage's log), with the same midpoint arrivals as the table above.
 
 .. list-table:: clk_core insertion delay by group in ps, min / mean / max
@@ -251,7 +251,7 @@ the same midpoints. A positive value costs setup and a negative one costs hold. 
 worst path to every clk_core endpoint (21,614 for setup, 21,730 for hold at SS) and gives the
 worst skew over all of them and the skew on the path with the least slack:
 
-.. list-table:: Local skew on clk_core timing paths, release 1.0 build
+.. list-table:: Local skew on clk_core timing paths, release 1.1 build
    :header-rows: 1
 
    * - check
@@ -272,14 +272,16 @@ worst skew over all of them and the skew on the path with the least slack:
        ``bank_read_mux.output_register[4].word_register[56]`` (scan input), slack 16.1 ps
    * - hold, FF
      - -103.8 ps, the same path, slack 16.0 ps
-     - -20.4 ps, ``bank_read_mux.output_register[1].word_register[92]`` to ``word_register[91]`` (scan
-       input), slack 4.3 ps
+     - -1.0 ps, ``stream_out.m_axis_tdata[8]`` to ``stream_out.m_axis_tdata[12]`` (scan input), slack
+       7.2 ps
 
 The largest values are not on the critical paths. The setup one starts at a flop of the leaf split
 pair, and the hold one ends at the latest SRAM clock pin, where bit 73 of the write data has 8.1 ps of
-hold slack at FF (an estimate, because it rests on the SRAM's typical view). The thinnest hold path of
-the block at FF has 20.4 ps of skew against it, because its capture flop is on a leaf split buffer
-within its bank output register's branch. Clock gate enables are captured at the gate, ahead of its
+hold slack at FF (an estimate, because it rests on the SRAM's typical view). In release 1.0 the
+thinnest hold path at FF, from ``bank_read_mux.output_register[1].word_register[92]`` to bit 91, had
+20.4 ps of skew against it, because its capture flop is on a leaf split buffer within its bank output
+register's branch. Release 1.1 gives its launching flop the RVT flavour, and the thinnest path at FF
+is now one with 1.0 ps of skew. Clock gate enables are captured at the gate, ahead of its
 branch, so those paths see up to +219.2 ps at SS by construction (worst setup slack 47.7 ps).
 ``report_clock_skew`` in the same session, with derates, uncertainty and CRPR, gives -222.0 ps for hold
 at SS and -159.5 ps at FF, both from a rotation mux select register into ``bank_read_mux.above[127]``.

@@ -53,6 +53,16 @@ Failures seen
   build/cfar/missing.spef`` and exit 1. ``make clock-report`` with ``BUILD`` set to a folder that does
   not exist failed the same way on the database, and make returned 2.
 
+Release 1.1
+-----------
+
+``make clock-report`` on the hand-off database of the release 1.1 build (commit 5d793c1) gave every
+insertion and group figure above unchanged. One row of the local skew table moved: at FF the path with
+the least hold slack is now ``stream_out.m_axis_tdata[8]`` to the scan input of
+``stream_out.m_axis_tdata[12]``, with -1.0 ps of skew and 7.2 ps of slack, because the hold ECO gave
+the launching flop of the old one (bit 92 to bit 91, -20.4 ps of skew) the RVT flavour
+(*Hold ECO after routing*).
+
 Not checked
 -----------
 

@@ -164,7 +164,8 @@ changed with their old connectivity (OpenSTA warns that the new hold buffers are
 repair thus replaces the extracted parasitics of nets near its changes by estimates, and judges hold on
 them. The fix for a later release is a second round after the ECO's routing: extract again, and give
 the endpoints still under the margin their buffers with ``insert_buffer -load_pins``, timed on the new
-SPEF. It has not been run. The repair's summary also counts 64 hold
+SPEF. It was not run for release 1.0. Release 1.1 has its own stage for it, which in the end swaps
+threshold voltages instead (*Hold ECO after routing*). The repair's summary also counts 64 hold
 buffers where the netlist comparison finds 218 (222 new buffers, 4 of them for slew), the same
 shortfall as on the third route.
 
