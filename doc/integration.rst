@@ -459,8 +459,7 @@ must therefore not clock earlier than our mean arrival by more than that, so its
 must be balanced to the mean insertion delay above. The outputs change at least 51.8 ps after the mean
 arrival at FF, which is the hold the receiving flops can take.
 
-Inside the block the worst hold at FF is +4.3 ps, on a scan path between neighbouring flops of one
-output register. Timed flat under a top, the block's internal hold and setup equal those of the block
+Inside the block the worst hold at FF is +7.2 ps, on the scan input of ``stream_out.m_axis_tdata[12]``. Timed flat under a top, the block's internal hold and setup equal those of the block
 alone at SS and FF in both modes, to within 0.01 ps. The measured flat-to-block hold difference is
 therefore 0 ps, in place of the 4 to 6 ps that the sign-off command's notes for this kit give, and the
 top does not need to keep a hold margin for paths inside the block.
@@ -476,8 +475,8 @@ the top, and a late-only wire delay makes the top side of each port path take ex
 the setup side, while hold sees the bare register next to the pin. The flat run takes its clocks,
 derates, uncertainties and case analysis from the same SDC as the block alone, prints every figure
 beside the block alone's, and fails when an endpoint inside the block has negative hold. It ran at SS
-and FF in both modes on the release 1.0 database (run record *Flat timing with a top level*) and
-passed:
+and FF in both modes on the release 1.1 database, as one of the own checks of ``make signoff`` (run
+record *Flat timing with a top level*), and passed:
 
 .. list-table:: Worst slack in func mode, block alone and flat, ps
    :header-rows: 1
@@ -490,8 +489,8 @@ passed:
    * - internal
      - +13.6
      - +13.6
-     - +4.3
-     - +4.3
+     - +7.2
+     - +7.2
    * - ``s_axis`` inputs
      - +62.7
      - +15.3

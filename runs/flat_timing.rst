@@ -9,7 +9,17 @@ cores 8 to 10::
     make flat-timing BACKEND_CPUS=8-10 NUM_CORES=3
 
 It runs eight sta sessions, the block alone and the flat top in both modes at SS and FF, and took 6.5
-minutes. The release 1.1 build has not been timed this way yet.
+minutes.
+
+The check is one of the own checks of ``make signoff``, and it ran there on the release 1.1 build
+(commit 5d793c1, *Release 1.1 run*) and passed::
+
+    FLAT PASS func FF: internal hold 7.22 ps in the flat run (block alone 7.22 ps, difference +0.00 ps)
+    FLAT PASS shift FF: internal hold 7.22 ps in the flat run (block alone 7.22 ps, difference +0.00 ps)
+    FLAT PASS: no internal hold below zero in the flat run
+
+In func mode its port rows and clock figures equal those of the 1.0 database below, and the internal
+hold at FF is +7.22 ps alone and flat, where 1.0 had +4.27 ps.
 
 The top
 -------
@@ -254,7 +264,7 @@ What was not checked
   apart from the block's port nets, and its clock is one buffer chain per clock.
 - Coupling between the block's and the top's wires, and crosstalk, which the installed tools do not
   analyse.
-- The release 1.1 database.
+- The shift-mode tables of the release 1.1 run, which were not compared with those below.
 - The source of the 4 to 6 ps that the sign-off command's notes for this kit give. Their flat run had
   several blocks and 160,000 cells. Read with ``read_spef -path`` alone, as the notes describe, our
   block's internal hold at FF still read +4.27 ps (a modified copy of the script, not committed).

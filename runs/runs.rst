@@ -149,3 +149,23 @@ cell area, which leaves the taps out.
      - n/a
      - n/a
      - flat_timing.rst
+   * - hold ECO with buffers at the load pins, release 1.0 route
+     - 64cb9df
+     - eco_hold stage; stopped in the sign-off command
+     - +12.6 (the stage's own timing)
+     - 0
+     - +6.5 func and shift (FF)
+     - n/a
+     - 0 router markers after five iterations
+     - not measured
+     - hold_eco.rst
+   * - release 1.1, hold ECO by threshold voltage
+     - 5d793c1 (stages up to routing from 35344f9, the same inputs)
+     - signoff run, every check, own checks; SIGNOFF PASS
+     - +13.6 (sign-off)
+     - 0
+     - +7.2 func and shift (FF)
+     - 0
+     - PASS (116 windows), 0 router markers
+     - 8,538 (sign-off)
+     - release_1_1.rst, hold_eco.rst

@@ -6,7 +6,7 @@ cfar,core_area_um2,55322.4
 cfar,die_area_um2,57501.2
 cfar,excepted_endpoints,1184
 cfar,exceptions,10
-cfar,hold_slack_ns,0.004269
+cfar,hold_slack_ns,0.007218
 cfar,latency_spread_cycles,0
 cfar,max_delays_ns,11
 cfar,period_ns,1

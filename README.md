@@ -9,33 +9,33 @@ the beat that completes its windows. It is hardened as one flat ASAP7 block, top
 
 ![Routed cfar: SRAM row in the west arm, flops coloured by unit](runs/routed.png)
 
-The picture is the routed hand-off database of the release run, drawn by flow/picture.py.
+The picture is the routed hand-off database of the release 1.1 run, drawn by flow/picture.py (the same
+file as for release 1.0).
 
 ## Status
 
-Release 1.0 is signed off. `make signoff` from a clean checkout of commit 8427665 with an empty build
-folder gave SIGNOFF PASS (27 checks passed, the rest not applicable), and every own check passed. The
-run is recorded in *Release 1.0 run* (runs/release.rst), and `signoff run signoff/cfar.toml --release`
-on the same build gave SIGNOFF PASS as well (28 checks passed, the record check among them).
+Release 1.1 is signed off. `make signoff` from a clean checkout with an empty build folder gave
+SIGNOFF PASS (27 checks passed, the rest not applicable), and every own check passed, flat timing
+under a generated top among them. The build is that of commit 5d793c1, and the run is recorded in
+*Release 1.1 run* (runs/release_1_1.rst). `signoff run signoff/cfar.toml --release` on the same build
+gave SIGNOFF PASS as well.
 
 One item stays open in signoff/pending. The eight reset synchronizer flops are kept off the scan
 chains (`full_scan`), because no ASAP7 scan flop has an asynchronous reset, and the faults on them and
 their reset gates are not testable by scan.
 
-Hold at FF is +4.3 ps. We aim at +5 ps for the chip's flat timing, for which the kit's notes expect a
-block's internal hold a few ps lower than the block alone. This is an aim, not a limit, and it was missed by 0.7 ps.
-The ECO's hold repair judged the two thinnest paths on estimated parasitics and left them unrepaired.
-The cause and the fix for a later release are in runs/frozen_route.rst. Timed flat under a generated top
-(`make flat-timing`, runs/flat_timing.rst), the release database read the same +4.3 ps inside the block.
+Hold at FF is +7.2 ps, over the +6 ps margin that release 1.1 set for the chip's flat timing. Timed
+flat under a generated top (`make flat-timing`, runs/flat_timing.rst), the block reads the same hold
+inside as alone.
 
-Every figure in the table comes from the release run at commit 8427665. Figures that rest on the
-SRAM's typical-only view are estimates.
+Every figure in the table comes from the release 1.1 run. Figures that rest on the SRAM's typical-only
+view are estimates.
 
 | target | limit | measured | from |
 |---|---|---|---|
 | setup at SS with OCV, extracted, func | no negative slack at 1.0 ns | +13.6 ps | sign-off |
 | setup at SS, shift | no negative slack at 10 ns | +1.17 ns | sign-off |
-| hold at FF, func and shift | no negative slack | +4.3 ps | sign-off |
+| hold at FF, func and shift | no negative slack, +6 ps for the chip | +7.2 ps | sign-off |
 | hold at SS and TT, func and shift | no negative slack | +15.3 ps at SS, +10.1 ps at TT | sign-off |
 | recovery at SS | no negative slack | +906 ps | sign-off |
 | removal in shift mode | no negative slack | no removal arc | sign-off |
@@ -47,7 +47,7 @@ SRAM's typical-only view are estimates.
 | port registers against the mean clock arrival | 50 ps (5% of the period) | 36.7 ps at SS, none of 226 registers over | sign-off |
 | clock-pin slew at TT | 60 ps | 39.2 ps, none of 10,370 pins over | sign-off |
 | latency, one fixed value | at most 14 cycles | 14 on every mask beat, spread 0 | sign-off bench |
-| mutants | 26 of 30, control 14 of 20 | 28 of 30, control 14 of 20 | sign-off |
+| mutants | 26 of 30, control 14 of 20 | 28 of 30, control 15 of 20 | sign-off |
 | coverage | 90% | 100% of lines and branches | sign-off |
 | cycles per 512-row map | at most 138,888 | 131,092 | sign-off bench, test=workload |
 | fanout of datapath flops | at most 24 sinks | 24 at most after cloning (159 flops, 506 copies) and on the hand-off database | make check-fanout |
@@ -61,6 +61,32 @@ SRAM's typical-only view are estimates.
 The port groups are timed in func mode. Sign-off gives the output groups, and a separate OpenSTA
 session on the same SDC and SPEF gives the input groups (tests/ports/port_slack.tcl), because sign-off
 lists an input port only where it starts an endpoint's worst path.
+
+## Release 1.1
+
+Release 1.1 gives the chip hold margin inside the block on the layout of release 1.0. It changes no
+RTL, constraint or floorplan, and its stages through routing give the placed and final DEF of release
+1.0 byte for byte. What changed:
+
+- A hold ECO stage after routing (`make eco_hold`, flow/eco_hold.tcl, runs/hold_eco.rst). It extracts
+  the routed database, times func and shift mode at FF and SS one corner a session as sign-off does,
+  and gives the register that launches each endpoint under +6 ps the next slower threshold voltage of
+  the same cell. Two SDFHx1 flops of `bank_read_mux.output_register[1]` became RVT, nothing was placed
+  or routed, and hold at FF rose from +4.3 to +7.2 ps with setup and SS and TT hold unchanged. A first
+  version with buffers at the load pins reached +6.5 ps, but its routing pass rerouted 206 other nets
+  and took setup at SS to +12.6 ps, so it was replaced.
+- Flat timing under a generated top (`make flat-timing`), one of the own checks of `make signoff`.
+  Inside the block it reads the same worst hold and setup as the block alone, so the measured
+  flat-to-block difference of 0 ps replaces the 4 to 6 ps of the kit's notes in doc/integration.rst.
+- A testbench check of the SRAM read schedule, which the SRAM model feeds through an access trace. It
+  catches mutant 110 (bank 5's chip enable always high), and the control draw rose from 14 to 15 of 20
+  (runs/mutants.rst).
+- The causes of the clk_core skew and the local skew on timing paths in doc/integration.rst, from
+  `make clock-report` (runs/clock_skew.rst).
+
+The figures that moved are hold at FF (+4.3 to +7.2 ps) and the control draw of the mutants (14 to 15
+of 20). To build release 1.0, check out commit 8427665 and run `make signoff` with an empty build
+folder.
 
 ## Release 1.0
 
@@ -77,10 +103,8 @@ built, not committed. `make signoff` (or `make views` after the GDS) writes them
 | cfar_SS.lib, cfar_FF.lib | timing models, one corner a session |
 | cfar_func.sdc, cfar_shift.sdc | plain SDC of each mode, read back against sign-off |
 
-The commits after 8427665 add the release run's records (runs/), bring the README and the integration
-notes (doc/integration.rst) to its figures, and correct the read order of the stage slack script, whose
-table was then made again on the release build. They change no RTL, constraint, flow script or sign-off
-configuration.
+The first commits after 8427665 add the release run's records (runs/) and correct the read order of
+the stage slack script. The commits after them are those of release 1.1.
 
 ### Outline
 
@@ -122,14 +146,15 @@ project's own checkout.
 ## Sign-off
 
 `make signoff` builds every stage that is out of date, from synthesis through routing with its ECO,
-the hand-off database, the GDS and the hand-off views, then runs `signoff run signoff/cfar.toml` and
+the hold ECO, the hand-off database, the GDS and the hand-off views, then runs `signoff run signoff/cfar.toml` and
 the own checks: fanout on the cloned and hand-off databases, the scan shift simulation through all
 nine chains, SLVT share and utilization of the L, the stage slack table, the four-state reset
 simulation, the readback of the plain SDC against sign-off's worst slack, and flat timing under a
 generated top beside the block alone. The target fails if the
 command or any own check fails. Stages rerun when the content of their inputs changes. From a clean
-checkout with an empty build folder the release run took 2 hours 47 minutes on 8 cores, 112 minutes of it in the
-route stage.
+checkout with an empty build folder the release 1.0 run took 2 hours 47 minutes on 8 cores, 112
+minutes of it in the route stage. In the release 1.1 run the stages through routing took 2 hours 10
+minutes and the rest, from the hold ECO to the last own check, about 50 minutes.
 
 ## Layout of the tree
 
