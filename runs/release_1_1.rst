@@ -53,7 +53,13 @@ Release bars
 ``signoff run signoff/cfar.toml --release -j 7 --out build/signoff/release`` then ran on the same
 build, on cores 8 to 14::
 
-RELEASELINES
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS cfar: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The record check compared the run's figures with runs/signoff.csv as ``--record`` had written it, which
+is the file committed with this record. No check failed under the release bars, and the one row of
+signoff/pending (``full_scan``) is a project row that sign-off does not judge. The longest check took
+1,553 s.
 
 Figures
 -------

@@ -138,8 +138,7 @@ tools are installed, and calls it. `make ci` runs:
   pin sides, macro orientation, scan chains, routing layers)
 - the reference model's self-test and the four-state reset simulation (tests/reset_x)
 
-CI took 8 minutes from a clean checkout with an empty HOME, at commit da13a38 on 7 cores and at
-commit 49e7a79 on 14 cores. In a
+CI took 8.5 minutes on 8 cores from a clean checkout of commit cb5edb4 with an empty HOME. In a
 checkout without the locked limits beside it the lock check reads N/A; `signoff lock` passes in the
 project's own checkout.
 
