@@ -104,6 +104,9 @@ offset  register     bits     field           access  reset
 0x0C    SCALE        [15:0]   SCALE           RW      0
 0x10    MAP_ROWS     [9:0]    MAP_ROWS        RW      512
 0x14    HIT_COUNT    [19:0]   HIT_COUNT       RO      0
+0x18    IDENT        [7:0]    MINOR           RO      2 (fixed)
+                     [15:8]   MAJOR           RO      1 (fixed)
+                     [31:16]  DESIGN_CODE     RO      0xCFA0 (fixed)
 ======  ===========  =======  ==============  ======  ==================================================
 
 WINDOW resets to 0x02080103. Its fields are stored at their full 8 bits and MAP_ROWS at 10 bits, valid
@@ -117,6 +120,8 @@ or not, and read back as written. They reach the core only through START.
   waiting in the core.
 - MAP_DONE is set when a map's last mask beat has left, and HIT_COUNT takes that map's hit count at the
   same edge. FRAME_ERROR is set by any framing error. CONFIG_ERROR is set by an invalid START.
+- IDENT gives the release in MAJOR and MINOR, so release 1.2 reads 0xCFA00102. Writes to it are
+  ignored. Releases 1.0 and 1.1 have no IDENT and read 0 at 0x18.
 
 Wait states
 ~~~~~~~~~~~

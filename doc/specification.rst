@@ -321,6 +321,19 @@ on the full 8-bit and 10-bit fields. SCALE takes any value. For an invalid set, 
 nothing else happens. No command is sent, and the held set and the core are unchanged. Like every
 CTRL write, the write is held while the crossing is busy. A write with START and STOP is not checked.
 
+Identification
+--------------
+
+IDENT at 0x18 (word 6) tells software which release of the block it is talking to. It holds a fixed
+design code (0xCFA0) in bits 31:16, the major revision in bits 15:8 and the minor revision in bits
+7:0. Release 1.2 is revision 1.2, so IDENT reads 0xCFA00102. The register is read-only and ignores
+writes. Releases 1.0 and 1.1 have no IDENT and read 0 at 0x18, as at every offset that they do not
+list.
+
+Each revision bit is driven by its own pair of tie cells (TIEHIx1_ASAP7_75t_R and
+TIELOx1_ASAP7_75t_R) placed side by side, and the bit net is joined to one of the two. A later
+release can therefore change the revision on V1 and M2 alone, because the tie outputs are M1 pins.
+
 Resets
 ------
 
