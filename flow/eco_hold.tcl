@@ -87,8 +87,10 @@ proc worst_hold {worst} {
 file delete $reports/eco_hold.rpt
 set swapped 0
 set previous_worst ""
+set unmended {}
 for {set round 0} {1} {incr round} {
   lassign [time_round $round] worst endpoints
+  set unmended [dict filter $unmended script {name reason} { dict exists $endpoints $name }]
   set worst_hold [worst_hold $worst]
   puts [format "ECO HOLD round %d worst hold %.2f ps, %d endpoints under %.1f ps" $round $worst_hold \
     [dict size $endpoints] $hold_margin]
@@ -108,30 +110,46 @@ for {set round 0} {1} {incr round} {
   foreach scene {slow fast} {
     read_spef -corner $scene $build/eco_hold_$round.spef
   }
+  # Every endpoint of the round is judged here, so only those left alone now stay unmended. An endpoint whose
+  # launching register was judged before it in the round takes that register's verdict.
   set summary [open $reports/eco_hold.rpt a]
   set changed 0
   set seen {}
+  set unmended {}
   dict for {name record} $endpoints {
     lassign $record slack start
     set start_pin [get_pins -quiet $start]
     if {$start_pin eq ""} {
-      puts $summary "round $round $name at $slack ps left alone, launched from port $start"
+      set reason "launched from port $start"
+      puts $summary "round $round $name at $slack ps left alone, $reason"
+      dict set unmended $name $reason
       continue
     }
     set inst [[sta::sta_to_db_pin $start_pin] getInst]
     set inst_name [$inst getName]
-    if {[lsearch -exact $seen $inst_name] >= 0} continue
-    lappend seen $inst_name
+    if {[dict exists $seen $inst_name]} {
+      if {[dict get $seen $inst_name] ne ""} {
+        dict set unmended $name [dict get $seen $inst_name]
+      }
+      continue
+    }
+    dict set seen $inst_name ""
     set master [[$inst getMaster] getName]
     if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> stem flavour] || $flavour eq [lindex $flavours end]} {
-      puts $summary "round $round $name at $slack ps left alone, $inst_name is $master"
+      set reason "$inst_name is $master"
+      puts $summary "round $round $name at $slack ps left alone, $reason"
+      dict set seen $inst_name $reason
+      dict set unmended $name $reason
       continue
     }
     set setup [tcl::mathfunc::min {*}[lmap pin [get_pins -of_objects [get_cells -of_objects $start_pin]] {
       get_property $pin slack_max
     }]]
     if {$setup < $setup_reserve} {
-      puts $summary "round $round $name at $slack ps left alone, setup slack at $inst_name $setup ps"
+      set reason "setup slack at $inst_name $setup ps"
+      puts $summary "round $round $name at $slack ps left alone, $reason"
+      dict set seen $inst_name $reason
+      dict set unmended $name $reason
       continue
     }
     set slower $stem[lindex $flavours [expr {[lsearch -exact $flavours $flavour] + 1}]]
@@ -148,6 +166,19 @@ for {set round 0} {1} {incr round} {
     puts "ECO HOLD nothing that can be repaired"
     break
   }
+}
+
+# UNMENDED ENDPOINTS
+# Every endpoint that the last round still lists under the margin stops the stage, with the reason it was left
+# alone or, where it was swapped, the round limit or lack of gain, so that a later change cannot lose the margin
+# unseen.
+if {[dict size $endpoints] > 0} {
+  set lines [lmap {name record} $endpoints {
+    set reason [expr {[dict exists $unmended $name] ? [dict get $unmended $name] :
+      "still under the margin when the rounds stopped"}]
+    format "%s at %s ps, %s" $name [lindex $record 0] $reason
+  }]
+  error "ECO HOLD cannot mend these endpoints under $hold_margin ps:\n[join $lines \n]"
 }
 
 write_db $build/eco_hold.odb

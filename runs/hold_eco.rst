@@ -50,6 +50,12 @@ routed, and the GDS takes the RVT cell's layout. A register is left alone, and t
 the path starts at a port, the register is already RVT, or any of its pins has less than 40 ps of setup
 slack. The two registers had 565 ps.
 
+Since release 1.2 the stage stops with an error when any endpoint is still under the margin after its
+last round, naming it with the reason it was left alone (or the round limit), so that a later change
+cannot lose the margin unseen. It was seen to stop on a scratch copy of the release 1.1 database with
+the margin raised to 8 ps: ``ahb_regs.window[7]$_SDFF_PP0_/D`` at +7.83 ps, launched from port
+``hwdata[7]``. At the 6 ps margin the stage rebuilt the release 1.1 database byte for byte.
+
 The release 1.1 run (commit 5d793c1) swapped ``bank_read_mux.output_register[1].word_register[92]``
 and ``[93]`` from SDFHx1_ASAP7_75t_L to SDFHx1_ASAP7_75t_R in one round, and the second round found no
 endpoint under the margin. From reports/eco_hold.rpt, in ps:

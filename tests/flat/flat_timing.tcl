@@ -418,6 +418,8 @@ if {$view eq "flat"} {
 }
 
 # WORST PATHS
+source [file join [file dirname [info script]] .. sta worst_path.tcl]
+
 # Internal: paths between registers of the block, worst first, passing over those that end at a port or at the top.
 proc worst_internal {side} {
   global prefix view
@@ -458,20 +460,13 @@ proc worst_port_path {group direction side} {
     fail "no port of $group"
   }
   if {$view eq "flat"} {
-    set ends [find_timing_paths -path_delay $side -through $bits -group_path_count 1 -endpoint_path_count 1]
+    set option -through
   } elseif {$direction eq "input"} {
-    set ends [find_timing_paths -path_delay $side -from $bits -group_path_count 1 -endpoint_path_count 1]
+    set option -from
   } else {
-    set ends [find_timing_paths -path_delay $side -to $bits -group_path_count 1 -endpoint_path_count 1]
+    set option -to
   }
-  set worst {}
-  foreach end $ends {
-    set slack [get_property $end slack]
-    if {$worst eq {} || $slack < [lindex $worst 0]} {
-      set worst [list $slack [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
-    }
-  }
-  return $worst
+  return [worst_path $side $option $bits]
 }
 
 proc keep {key worst} {

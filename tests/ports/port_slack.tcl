@@ -71,6 +71,7 @@ if {!$ended} {
 
 # OWN FIGURES
 # The worst path of each group, in this session with the sign-off SDC, SPEF and corner
+source [file join [file dirname [info script]] .. sta worst_path.tcl]
 set rows {}
 set checks {max setup min hold}
 foreach {group direction bases} $groups {
@@ -84,18 +85,7 @@ foreach {group direction bases} $groups {
     fail "no port of $group"
   }
   foreach {side check} $checks {
-    if {$direction eq "input"} {
-      set ends [find_timing_paths -from $ports -path_delay $side -group_path_count 1 -endpoint_path_count 1]
-    } else {
-      set ends [find_timing_paths -to $ports -path_delay $side -group_path_count 1 -endpoint_path_count 1]
-    }
-    set worst {}
-    foreach path_end $ends {
-      set slack [get_property $path_end slack]
-      if {$worst eq {} || $slack < [lindex $worst 0]} {
-        set worst [list $slack [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
-      }
-    }
+    set worst [worst_path $side [expr {$direction eq "input" ? "-from" : "-to"}] $ports]
     if {$worst eq {}} {
       fail "$group has no timed $check path"
     }

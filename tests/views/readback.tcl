@@ -1,4 +1,3 @@
-set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set build $::env(CFAR_BUILD)
 set views $build/views
 set mode $::env(CFAR_READBACK_MODE)
@@ -34,15 +33,8 @@ proc signoff_figures {file} {
 
 if {[catch {
   # LIBRARIES
-  # The kit's sequential libraries are read through the run-time copies in build/cfar/kit, the same ones that wrote
-  # the SDC (see the Makefile).
-  foreach vt {LVT RVT SLVT} {
-    foreach {group stamp} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-      read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${stamp}.lib.gz
-    }
-    read_liberty $build/kit/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-  }
-  read_liberty $platform_dir/lib/NLDM/fakeram_256x128.lib
+  # The run-time copies of the sequential libraries, the same ones that wrote the SDC (see the Makefile)
+  source [file join [file dirname [info script]] .. .. flow copy_timing.tcl]
 
   # HAND-OFF VIEWS
   read_verilog $views/cfar.v
@@ -60,18 +52,7 @@ if {[catch {
     error "reading cfar_$mode.sdc gave warnings, the first: $first"
   }
 
-  # Checks that a sign-off timer makes by default, and OpenSTA only when asked
-  set sta_recovery_removal_checks_enabled 1
-  set sta_gated_clock_checks_enabled 1
-
-  set_cmd_units -time ps
-  set setup [worst_slack -max]
-  set hold [worst_slack -min]
-  foreach value [list $setup $hold] {
-    if {![string is double -strict $value] || abs($value) > 1e6} {
-      error "worst slack '$value' is not a figure, so the mode has no constrained path"
-    }
-  }
+  lassign [worst_slacks $mode $corner] setup hold
 
   # COMPARISON
   # The limit is 2% of the shortest clock period of the main mode, 20 ps for clk_core at 1 GHz, in every mode. The
