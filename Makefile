@@ -3,7 +3,9 @@ SHELL := /bin/bash
 
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
-BUILD := build/cfar
+# Release 1.1 is the configuration cfar. Release 1.2 (cfar_eco1) is an ECO on its hand-off database.
+CONFIG ?= cfar
+BUILD := build/$(CONFIG)
 LOGS := $(BUILD)/logs
 
 export NUM_CORES := 8
@@ -16,20 +18,21 @@ ORFS_NETLIST := $(ORFS_WORK)/results/asap7/cfar/base/1_2_yosys.v
 OPENROAD := openroad -no_init -exit -threads $(NUM_CORES)
 
 # Dates in a checkout are unreliable, so a stage runs when the hash of its inputs and settings differs from the one
-# kept beside its output. Arguments: stage name, inputs, output, command.
-define stage
-	@mkdir -p $(LOGS)
-	@if { sha256sum $(2); echo "$(DONT_USE_CELLS)"; } | cmp -s - $(BUILD)/$(1).sha256 && test -f $(3); then \
+# kept beside its output. Arguments: stage name, inputs, output, command, and the folder of the hash and log.
+define stage_in
+	@mkdir -p $(5)/logs
+	@if { sha256sum $(2); echo "$(DONT_USE_CELLS)"; } | cmp -s - $(5)/$(1).sha256 && test -f $(3); then \
 	  echo "$(1): up to date"; \
 	else \
-	  rm -f $(BUILD)/$(1).sha256; \
-	  echo "$(1): running, log in $(LOGS)/$(1).log"; \
+	  rm -f $(5)/$(1).sha256; \
+	  echo "$(1): running, log in $(5)/logs/$(1).log"; \
 	  start=$$(date +%s); \
-	  ( $(4) ) 2>&1 | tee $(LOGS)/$(1).log; \
-	  echo "$(1): took $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/$(1).log; \
-	  { sha256sum $(2); echo "$(DONT_USE_CELLS)"; } > $(BUILD)/$(1).sha256; \
+	  ( $(4) ) 2>&1 | tee $(5)/logs/$(1).log; \
+	  echo "$(1): took $$(( $$(date +%s) - start )) s" | tee -a $(5)/logs/$(1).log; \
+	  { sha256sum $(2); echo "$(DONT_USE_CELLS)"; } > $(5)/$(1).sha256; \
 	fi
 endef
+stage = $(call stage_in,$(1),$(2),$(3),$(4),$(BUILD))
 
 CONSTRAINTS := constraints/cfar_func.sdc constraints/cfar_clocks.sdc
 STAGE_SCRIPTS := flow/platform.tcl flow/load.tcl $(CONSTRAINTS)
@@ -91,13 +94,53 @@ route: cts
 
 # Hold ECO on the routed database, in rounds timed on extracted parasitics as sign-off times them. What it changed
 # comes from comparing the DEF before and after it.
-.PHONY: eco_hold
-eco_hold: route
-	$(call stage,eco_hold,$(BUILD)/final.odb flow/eco_hold.tcl flow/hold_timing.tcl flow/extract.tcl flow/compare_def.py constraints/cfar_shift.sdc $(BACKEND_SCRIPTS) $(KIT_SEQUENTIAL),$(BUILD)/eco_hold.odb, \
+.PHONY: eco_hold eco1
+ifeq ($(CONFIG),cfar_eco1)
+HOLD_INPUT := eco1
+else
+HOLD_INPUT := final
+endif
+
+eco_hold: $(if $(filter cfar_eco1,$(CONFIG)),eco1,route)
+	$(call stage,eco_hold,$(BUILD)/$(HOLD_INPUT).odb flow/eco_hold.tcl flow/hold_timing.tcl flow/copy_timing.tcl flow/extract.tcl flow/compare_def.py constraints/cfar_shift.sdc $(BACKEND_SCRIPTS) $(KIT_SEQUENTIAL),$(BUILD)/eco_hold.odb, \
 	  $(KIT_COPY) && \
-	  CFAR_STAGE_INPUT=final.odb $(BACKEND_OPENROAD) flow/eco_hold.tcl && \
-	  taskset -c $(BACKEND_CPUS) $(PYTHON) flow/compare_def.py $(BUILD)/final.def $(BUILD)/eco_hold.def \
+	  CFAR_STAGE_INPUT=$(HOLD_INPUT).odb $(BACKEND_OPENROAD) flow/eco_hold.tcl && \
+	  taskset -c $(BACKEND_CPUS) $(PYTHON) flow/compare_def.py $(BUILD)/$(HOLD_INPUT).def $(BUILD)/eco_hold.def \
 	    $(BUILD)/reports/eco_hold_changes.rpt)
+
+# ECO 1 on the release 1.1 hand-off database: the changed cone of the resynthesized copy, the revision ties and
+# the spare groups, placed on sites freed from fill and routed, with the chain table traced from the result.
+ECO1_SCRIPTS := flow/eco1_cone.py flow/eco1.tcl flow/chain_table.py tests/floorplan/check_floorplan.py flow/compare_def.py
+ECO1_HELD_SCRIPTS := flow/held_nets.py flow/held_route.tcl flow/held_merge.py
+ECO1_CONE_FLAGS := --cut 'ahb_regs\.base_read_data' --register 'ahb_regs.data_select[6]$$_SDFFE_PP0P_' --port hrdata \
+  --ties 'ahb_regs\.revision\.'
+# ECO1_ROUTE=incremental routes the changed nets in the ECO's own session, and may reroute others. ECO1_ROUTE=held
+# holds every other net's wiring as special wiring in a scratch session (flow/held_nets.py, flow/held_route.tcl)
+# and merges the new wiring into the database (flow/held_merge.py).
+ECO1_ROUTE ?= incremental
+ECO1_HELD = $(PYTHON) flow/held_nets.py hold --lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+    $(BUILD)/eco1_placed.def $(BUILD)/eco1_nets.txt $(BUILD)/eco1_held.def && \
+  CFAR_HELD_DEF=$(BUILD)/eco1_held.def CFAR_HELD_ROUTED=$(BUILD)/eco1_held_routed.def \
+    CFAR_HELD_DRC=$(BUILD)/reports/eco1_held_drc.rpt $(BACKEND_OPENROAD) flow/held_route.tcl && \
+  $(PYTHON) flow/held_nets.py splice $(BUILD)/eco1_placed.def $(BUILD)/eco1_held_routed.def $(BUILD)/eco1_nets.txt \
+    $(BUILD)/eco1.def && \
+  taskset -c $(BACKEND_CPUS) openroad -python -no_init -exit flow/held_merge.py $(BUILD)/eco1_placed.odb $(BUILD)/eco1.def \
+    $(BUILD)/eco1_nets.txt $(BUILD)/eco1.odb &&
+
+ifeq ($(CONFIG),cfar_eco1)
+eco1: eco1-synth
+	$(MAKE) CONFIG=cfar handoff
+	$(call stage,eco1,build/cfar/handoff.odb $(BUILD)/synth.v $(ECO1_SCRIPTS) $(if $(filter held,$(ECO1_ROUTE)),$(ECO1_HELD_SCRIPTS)) $(STAGE_SCRIPTS),$(BUILD)/eco1.odb, \
+	  $(PYTHON) flow/eco1_cone.py $(BUILD)/synth.v $(BUILD)/eco1_cone.tcl $(ECO1_CONE_FLAGS) && \
+	  CFAR_ECO1_ROUTE=$(ECO1_ROUTE) CFAR_STAGE_INPUT=../cfar/handoff.odb $(BACKEND_OPENROAD) flow/eco1.tcl && \
+	  $(if $(filter held,$(ECO1_ROUTE)),$(ECO1_HELD)) \
+	  taskset -c $(BACKEND_CPUS) openroad -python -no_init -exit flow/chain_table.py $(BUILD)/eco1.odb $(BUILD)/scan_chains.tsv && \
+	  taskset -c $(BACKEND_CPUS) $(PYTHON) flow/compare_def.py build/cfar/handoff.def $(BUILD)/eco1.def \
+	    $(BUILD)/reports/eco1_changes.rpt)
+else
+eco1:
+	$(MAKE) CONFIG=cfar_eco1 eco1
+endif
 
 # The hand-off database names nets apart from instances, so that its netlist can be read.
 handoff: eco_hold
@@ -120,18 +163,28 @@ clean-flow:
 	rm -rf $(BUILD)
 
 # CHECKS
-.PHONY: ci function model-test reset-x check-placed early picture
+.PHONY: ci function function-all model-test reset-x check-placed early picture
 
 SIGNOFF_CORES ?= 6
 
-function:
-	signoff run signoff/cfar.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/ci/function
+function: $(if $(filter cfar_eco1,$(CONFIG)),eco1-sources)
+	signoff run signoff/$(CONFIG).toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) \
+	  --out build/ci/function_$(CONFIG)
+
+function-all:
+	$(MAKE) CONFIG=cfar function
+	$(MAKE) CONFIG=cfar_eco1 function
 
 model-test:
 	$(PYTHON) model/cfar_model.py --self-test
 
+ifeq ($(CONFIG),cfar_eco1)
+reset-x: eco1-sources
+	$(ECO1)/src/tests/reset_x/run.sh $(ECO1)/src/rtl
+else
 reset-x:
 	tests/reset_x/run.sh
+endif
 
 check-placed: place
 	CFAR_DATABASE=$(BUILD)/placed.odb $(OPENROAD) flow/check_placed.tcl
@@ -142,10 +195,12 @@ early: place
 picture: place
 	openroad -python -no_init -exit flow/picture.py $(BUILD)/placed.odb runs/placed.png
 
-# The sign-off function checks and the flow run side by side: 6 and 8 threads on 15 cores.
+# The sign-off function checks of both configurations, one after the other, and the flow run side by side: 6 and
+# 8 threads on 15 cores.
 ci:
-	$(MAKE) -j 2 function flow-checks
+	$(MAKE) -j 2 function-all flow-checks
 	$(MAKE) model-test reset-x
+	$(MAKE) CONFIG=cfar_eco1 reset-x
 
 .PHONY: flow-checks
 flow-checks: place
@@ -155,7 +210,7 @@ flow-checks: place
 # Each Liberty view is written in a session with only its corner loaded. The SDC of each mode that the sign-off
 # configuration defines is written with every corner that sign-off times.
 VIEWS := $(BUILD)/views
-VIEW_MODES = $(shell $(PYTHON) -c 'import tomllib; print(" ".join(mode["name"] for mode in tomllib.load(open("signoff/cfar.toml", "rb"))["mode"]))')
+VIEW_MODES = $(shell $(PYTHON) -c 'import tomllib; print(" ".join(mode["name"] for mode in tomllib.load(open("signoff/$(CONFIG).toml", "rb"))["mode"]))')
 VIEW_CORNERS := SS TT FF
 KIT_SEQUENTIAL := $(foreach vt,LVT RVT SLVT,$(foreach corner,$(VIEW_CORNERS),$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
 .PHONY: views
@@ -187,15 +242,26 @@ views: handoff gds
 # OWN CHECKS ON THE LAYOUT
 .PHONY: check-fanout scan-shift metrics stage-slack readback flat-timing signoff
 
+# The ECO keeps release 1.1's register cloning and floorplan, so those are judged on the 1.1 build, and its chain
+# table is traced from its own database.
+ifeq ($(CONFIG),cfar_eco1)
+FANOUT_DATABASES := build/cfar/cloned.odb $(BUILD)/handoff.odb
+CHAIN_TABLE := $(BUILD)/scan_chains.tsv
+else
+FANOUT_DATABASES := $(BUILD)/cloned.odb $(BUILD)/handoff.odb
+CHAIN_TABLE := $(BUILD)/cloned_chains.tsv
+endif
+
 check-fanout: handoff
-	CFAR_DATABASE=$(BUILD)/cloned.odb $(OPENROAD) tests/fanout/check_fanout.tcl
-	CFAR_DATABASE=$(BUILD)/handoff.odb $(OPENROAD) tests/fanout/check_fanout.tcl
+	for database in $(FANOUT_DATABASES); do \
+	  CFAR_DATABASE=$$database $(OPENROAD) tests/fanout/check_fanout.tcl || exit 1; \
+	done
 
 scan-shift: handoff
-	tests/scan_shift/run.sh $(BUILD)/handoff.odb $(BUILD)/cloned_chains.tsv $(BUILD)/scan_shift
+	tests/scan_shift/run.sh $(BUILD)/handoff.odb $(CHAIN_TABLE) $(BUILD)/scan_shift
 
 metrics: handoff
-	openroad -python -no_init -exit tests/metrics/check_metrics.py $(BUILD)/scan_swap.odb --floorplan
+	openroad -python -no_init -exit tests/metrics/check_metrics.py build/cfar/scan_swap.odb --floorplan
 	openroad -python -no_init -exit tests/metrics/check_metrics.py $(BUILD)/handoff.odb
 
 stage-slack: handoff
@@ -203,10 +269,10 @@ stage-slack: handoff
 
 # The hand-off SDC of each mode, read in a fresh sta session a corner with the hand-off netlist and SPEF, against
 # the sign-off run's worst slack
-SIGNOFF_OUT := build/signoff/cfar
+SIGNOFF_OUT := build/signoff/$(CONFIG)
 
 readback: views
-	@test -n "$(VIEW_MODES)" || { echo "READBACK: no modes read from signoff/cfar.toml"; exit 1; }
+	@test -n "$(VIEW_MODES)" || { echo "READBACK: no modes read from signoff/$(CONFIG).toml"; exit 1; }
 	@failed=0; \
 	for mode in $(VIEW_MODES); do \
 	  for corner in $(VIEW_CORNERS); do \
@@ -227,7 +293,7 @@ FLAT_SDC_DIR ?= $(VIEWS)
 FLAT_TOP_FLAGS ?=
 
 flat-timing: views
-	@test -n "$(VIEW_MODES)" || { echo "FLAT FAIL: no modes read from signoff/cfar.toml"; exit 1; }
+	@test -n "$(VIEW_MODES)" || { echo "FLAT FAIL: no modes read from signoff/$(CONFIG).toml"; exit 1; }
 	@mkdir -p $(FLAT) $(LOGS)
 	$(PYTHON) tests/flat/top_netlist.py $(VIEWS)/cfar.v $(FLAT_SDC_DIR)/cfar_$(firstword $(VIEW_MODES)).sdc \
 	  $(FLAT)/cfar_top.v --spef $(VIEWS)/cfar.spef $(FLAT)/cfar_top.spef $(FLAT_TOP_FLAGS)
@@ -249,17 +315,28 @@ flat-timing: views
 	if [ $$failed = 0 ]; then echo "FLAT PASS: no internal hold below zero in the flat run"; \
 	else echo "FLAT FAIL: see the lines above and $(LOGS)/flat_*.log"; exit 1; fi
 
-# Everything from a clean checkout to GDS, then the sign-off command and our own checks. Each own check runs even
-# when an earlier one fails, and the target fails if any did.
+# Everything from a clean checkout to GDS, then the sign-off command and our own checks, for release 1.1 and then
+# for the ECO on it. Each own check runs even when an earlier one fails, and the target fails if any did.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_FLAGS ?=
+OWN_CHECKS := check-fanout scan-shift metrics stage-slack reset-x readback flat-timing port-slack
 
-signoff: gds views
-	signoff run signoff/cfar.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || touch $(BUILD)/signoff.failed
-	for check in check-fanout scan-shift metrics stage-slack reset-x readback flat-timing; do \
+.PHONY: signoff-config
+signoff:
+	failed=0; \
+	for config in cfar cfar_eco1; do \
+	  $(MAKE) CONFIG=$$config signoff-config || failed=1; \
+	done; \
+	test $$failed = 0 || { echo "make signoff: FAIL"; exit 1; }
+
+signoff-config: gds views $(if $(filter cfar_eco1,$(CONFIG)),eco1-sources)
+	rm -f $(BUILD)/signoff.failed
+	signoff run signoff/$(CONFIG).toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || touch $(BUILD)/signoff.failed
+	for check in $(OWN_CHECKS); do \
 	  $(MAKE) $$check || { echo "$$check FAILED"; touch $(BUILD)/signoff.failed; }; \
 	done
-	! test -e $(BUILD)/signoff.failed || { rm -f $(BUILD)/signoff.failed; echo "make signoff: FAIL"; exit 1; }
+	! test -e $(BUILD)/signoff.failed || { rm -f $(BUILD)/signoff.failed; echo "$(CONFIG): FAIL"; exit 1; }
+	@echo "$(CONFIG): PASS"
 
 # INTEGRATION FIGURES
 # These read the hand-off database, its SPEF and the sign-off output as they stand and never start a stage, so they
@@ -268,7 +345,7 @@ signoff: gds views
 
 clock-report:
 	for corner in SS FF; do \
-	  CFAR_DATABASE=$(BUILD)/handoff.odb CFAR_SPEF=$(BUILD)/handoff.spef CFAR_CTS_LOG=$(LOGS)/cts.log CFAR_CORNER=$$corner \
+	  CFAR_DATABASE=$(BUILD)/handoff.odb CFAR_SPEF=$(BUILD)/handoff.spef CFAR_CTS_LOG=build/cfar/logs/cts.log CFAR_CORNER=$$corner \
 	    $(OPENROAD) tests/clocks/clock_report.tcl || exit 1; \
 	done
 
@@ -277,3 +354,38 @@ port-slack:
 	  CFAR_DATABASE=$(BUILD)/handoff.odb CFAR_SPEF=$(BUILD)/handoff.spef CFAR_SIGNOFF=$(SIGNOFF_OUT) CFAR_CORNER=$$corner \
 	    $(OPENROAD) tests/ports/port_slack.tcl || exit 1; \
 	done
+
+# ECO 1 SOURCES
+# Release 1.2 builds from a copy of the frozen sources with the patches of eco/eco1 applied. The copy is made
+# afresh each time, so a patch that no longer applies, or a file that it cannot find, stops the target.
+ECO1 := build/cfar_eco1
+ECO1_SOURCES := $(ECO1)/src
+ECO1_PATCHES := rtl.patch bench.patch reset_x.patch
+ECO1_JSON := designs/cfar_eco1.json
+ECO1_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO1_JSON)"))["files"]))')
+ECO1_ORFS := $(abspath $(ECO1))/orfs
+ECO1_NETLIST := $(ECO1_ORFS)/results/asap7/cfar/base/1_2_yosys.v
+
+.PHONY: eco1-sources eco1-synth
+
+eco1-sources:
+	rm -rf $(ECO1_SOURCES)
+	mkdir -p $(ECO1_SOURCES)/tests
+	cp -r rtl tb sim $(ECO1_SOURCES)/
+	cp -r tests/reset_x $(ECO1_SOURCES)/tests/
+	cp eco/eco1/cfar_revision.v $(ECO1_SOURCES)/rtl/
+	for patch in $(ECO1_PATCHES); do \
+	  test -f eco/eco1/$$patch || { echo "eco1-sources: eco/eco1/$$patch is missing"; exit 1; }; \
+	done
+	for patch in eco/eco1/*.patch; do \
+	  patch -d $(ECO1_SOURCES) -p1 --forward --batch -i $(CURDIR)/$$patch || { echo "eco1-sources: $$patch failed"; exit 1; }; \
+	done
+
+# The same synthesis as the synth target, on the patched copy and in a work area of its own
+eco1-synth: eco1-sources
+	$(call stage_in,synth,$(ECO1_RTL) flow/config.mk $(CONSTRAINTS),$(ECO1)/synth.v, \
+	  rm -rf $(ECO1_ORFS) && \
+	  $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) DESIGN_JSON=$(abspath $(ECO1_JSON)) \
+	    WORK_HOME=$(ECO1_ORFS) "DONT_USE_CELLS=$(DONT_USE_CELLS)" $(ECO1_NETLIST) && \
+	  cp $(ECO1_NETLIST) $(ECO1)/synth.v && \
+	  cp $(ECO1_ORFS)/reports/asap7/cfar/base/synth_stat.txt $(ECO1)/synth_stat.txt,$(ECO1))

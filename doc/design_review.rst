@@ -136,6 +136,60 @@ defines behaviour at the ports, in the reference model.
        command decides at the boundary.
      - +test=registers
 
+Release 1.2 review
+------------------
+
+The plan for release 1.2 (identification register and spare cells, as an ECO on the release 1.1
+database) was read against the requirements and the released design, without running anything.
+Four faults were found and fixed in the plan before the ECO was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 10
+     - The scan shift simulation counts every SDFH of the netlist and fails unless the chain table
+       lists as many. The ECO adds ``data_select[6]`` to the hclk chain and two spare flops in every
+       spare group, so the 1.1 table is short, and the hclk chain, one flop longer, inverts the other
+       way.
+     - high
+     - The ECO traces its own chain table from its database, with ``data_select[6]`` in place and the
+       spare flops listed without a chain. The full_scan row and the integration notes give the new
+       counts.
+     - ``make CONFIG=cfar_eco1 scan-shift`` through every chain, and the same simulation with the 1.1
+       table, which fails (run record *ECO 1*)
+   * - 11
+     - A configuration that names design.json reads the unpatched RTL, so no test reaches IDENT, and a
+       design file that names copies under build/ fails the design check in a clean checkout. The
+       bench is at its limit of twelve runs, and the four-state reset simulation has no
+       ``cfar_revision`` and no tie-cell models.
+     - high
+     - designs/cfar_eco1.json names the patched copies, which ``make eco1-sources`` writes before every
+       sign-off run and CI step on ``cfar_eco1``. The IDENT checks join existing runs. The reset
+       simulation's change is one of the patches.
+     - CI's lock, design, bench, mutants and coverage steps on ``cfar_eco1``, and
+       ``make CONFIG=cfar_eco1 reset-x``
+   * - 12
+     - FF hold of release 1.1 was bound by QN-to-SI hops, which only the hold ECO stage mends. The
+       ECO comes after that stage and adds two scan hops at ``data_select[6]``.
+     - medium
+     - The hold ECO stage runs again on the ECO's routed database, and the ECO's record gives FF hold
+       on both hops in both modes.
+     - The hold stage's report on the ECO database, and sign-off hold at FF on ``cfar_eco1``
+   * - 13
+     - For revision 1.2, minor bit 0 is joined to TIELO, so that pair's TIEHI drives nothing. A sweep
+       drops it, and revision 1.3 would then need a new cell, so the change would not be metal-only.
+     - medium
+     - The wrapper marks both cells keep, and the ECO script places all 16 pairs itself after the
+       sweep, dont_touch.
+     - The ECO record's count of 32 tie cells, 16 with open outputs. The frozen check of the next
+       metal-only ECO is not run yet.
+
 Bench runs
 ----------
 

@@ -382,6 +382,68 @@ only QN, so data inverts from flop to flop along a chain.
 - The shift simulation of the hand-off netlist flushes 256 bits through each of the nine chains
   (``make scan-shift``). It passed in the release run. Capture patterns were not generated.
 
+Spare cells and the revision (release 1.2)
+------------------------------------------
+
+Release 1.2 adds spare groups and the revision tie cells to the release 1.1 layout, so that a later
+fix or revision change needs new metal only. Every 1.1 cell keeps its place and name. New cells stand
+on sites that fill took before.
+
+.. list-table:: One spare group
+   :header-rows: 1
+
+   * - cell
+     - count
+     - inputs tied to
+   * - NAND2x1_ASAP7_75t_L
+     - 2
+     - TIEHI
+   * - NOR2x1_ASAP7_75t_L
+     - 2
+     - TIELO
+   * - INVx1_ASAP7_75t_L
+     - 2
+     - TIELO
+   * - BUFx2_ASAP7_75t_L, AOI21x1_ASAP7_75t_L, XOR2x1_ASAP7_75t_L
+     - 1 each
+     - TIELO
+   * - OAI21x1_ASAP7_75t_L
+     - 1
+     - TIEHI
+   * - SDFHx1_ASAP7_75t_L (CLK, D, SE and SI)
+     - 2
+     - TIELO
+   * - TIEHIx1_ASAP7_75t_R, TIELOx1_ASAP7_75t_R
+     - 1 each
+     - (drive the group's inputs)
+
+- A fix should find a group within about 40 um of Manhattan wire, a few ps on M2 and M3 at this node.
+  Groups therefore sit on a 40 um grid over the standard-cell rows (16 groups, at y = 22 and 62 um and
+  x = 22 to 302 um), and one more group each sits at the middle of the AHB registers and of the core
+  control, where a late fix is likeliest. That makes 18 groups and 252 cells, 0.5% of the cells.
+- Outputs are open. The groups and their two tie nets are dont_touch, and their flops are on no scan
+  chain (they count under ``full_scan`` in signoff/pending). The flops' clock pins are tied low, so
+  they are constants to the clock tree and to timing.
+- Group names are ``spare_NN_KIND`` (``spare_07_nand2_1``, ``spare_17_flop_0``). The ECO report
+  ``build/cfar_eco1/reports/eco1_cells.rpt`` lists each group's place, and the layout picture of
+  release 1.2 frames them in green.
+
+Each of the 16 revision bits of IDENT (``ahb_regs.revision_bits``) has its own pair
+``ahb_regs.revision.pair[i].tie_high`` and ``tie_low`` (TIEHIx1_ASAP7_75t_R beside
+TIELOx1_ASAP7_75t_R), both dont_touch. The bit's net is joined to one cell of the pair, and the other
+cell's output is open (16 open outputs in release 1.2). Each bit feeds its own read gate.
+
+A metal-only change, for a new revision or a logic fix with spares, goes as follows.
+
+- Change the RTL in a patch of its own and synthesize the copy as for release 1.2.
+- For a revision change, move each changed bit's joint from one tie cell of its pair to the other.
+  The tie outputs are M1 pins, so only V1 and M2 change.
+- For a logic fix, take the nearest group's cells, lift their inputs off the tie net and join them
+  to the logic, on V1 and the metal above. A spare flop needs a clock leaf of its domain and, for
+  scan, a place on a chain.
+- Route only the changed nets, then extract, run the hold ECO stage and sign off with
+  ``[frozen]`` keep = ["base_layers"] on the release database, so that no cell and no fill moves.
+
 Timing views
 ------------
 

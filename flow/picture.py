@@ -23,6 +23,8 @@ UNIT_COLOURS = [
 LOGIC = (110, 110, 110)
 MACRO = (60, 60, 90)
 OUTLINE = (200, 200, 200)
+SPARE = (0, 255, 0)
+SPARE_MARGIN = 2.0
 BACKGROUND = (0, 0, 0)
 
 
@@ -79,6 +81,18 @@ def main():
                     colour = unit_colour
                     break
         fill(bbox(instance), colour)
+
+    # Spare groups of an ECO, each framed with a margin so that it shows at this scale
+    groups = {}
+    for instance in block.getInsts():
+        name = instance.getName()
+        if name.startswith("spare_"):
+            groups.setdefault(name.split("_")[1], []).append(instance.getBBox())
+    margin = int(SPARE_MARGIN * block.getDefUnits())
+    for boxes in groups.values():
+        frame = odb.Rect(min(box.xMin() for box in boxes) - margin, min(box.yMin() for box in boxes) - margin,
+                         max(box.xMax() for box in boxes) + margin, max(box.yMax() for box in boxes) + margin)
+        fill(frame, SPARE, outline_only=True)
 
     polygon = block.getDieAreaPolygon() if hasattr(block, "getDieAreaPolygon") else None
     points = list(polygon.getPoints()) if polygon is not None else []
