@@ -381,6 +381,10 @@ only QN, so data inverts from flop to flop along a chain.
   off the chains (item ``full_scan`` of signoff/pending). Their faults are not testable by scan.
 - The shift simulation of the hand-off netlist flushes 256 bits through each of the nine chains
   (``make scan-shift``). It passed in the release run. Capture patterns were not generated.
+- In release 1.2 chain 8 holds 148 flops, with ``data_select[6]`` right after ``data_select[5]``, so
+  its data inverts the other way. The 36 spare flops are on no chain, which makes 44 of 10,407 flops
+  off the chains. The ECO's chain table (build/cfar_eco1/scan_chains.tsv) is traced from its database
+  and lists the spare flops without a chain.
 
 Spare cells and the revision (release 1.2)
 ------------------------------------------

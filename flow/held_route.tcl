@@ -1,5 +1,4 @@
-# Scratch session of the held-net route: input CFAR_HELD_DEF (from held_nets.py hold), outputs CFAR_HELD_ROUTED (DEF)
-# and CFAR_HELD_DRC. The session starts from a DEF because the same steps on a database read with read_db crash.
+# The session starts from a DEF, because the same steps on a database read with read_db crash.
 source [file join [file dirname [info script]] platform.tcl]
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {

@@ -215,6 +215,29 @@ once the first handshake ends. That is not what software expects of HIT_COUNT, s
 gives 10 MHz as the lowest supported hclk rate, which leaves a margin of about six over this run's
 1.7 MHz, and the RTL is unchanged.
 
+Release 1.2 draw
+----------------
+
+The mutants of ``cfar_eco1`` are drawn on the patched copy (build/cfar_eco1/src, commit 1821b61),
+with the bench patch's IDENT checks. The run of ``--only design,bench,coverage,mutants`` caught 26 of
+30 (bar 26) and 15 of 20 in control logic (bar 14), and CI on a clean clone of b6dd1cc gave the same.
+The 1.1 sources in the same CI run gave 28 of 30 and 15 of 20.
+
+- Mutant 24, ``data_select[6]`` stuck at 0, is caught (``+test=extremes_small`` reads IDENT after the
+  power-up resets).
+- Mutant 3, bit 15 of the IDENT read term stuck at 0, survives. Bit 15 of 0xCFA0_0102 is 0, so the
+  mutant changes no output, but the proof leaves the tie-cell instances out and cannot show it. No
+  test can catch it.
+- Mutant 29, ``beat_reach[2]`` stuck at 0 in the bank ring's ``next_cell``, was set aside in 1.1 by
+  its proof (0.01 s). In both 1.2 runs the same proof reached its time limit, under a machine load of
+  11 to 13, and it counts as a survivor. The bank ring is not changed by the ECO. This is the draw's
+  second survivor more than in 1.1, and it leaves no margin on the bar of 26.
+- Survivors 10, 25, 90, 96, 99, 101 and 106 are those of 1.1, argued above.
+
+The IDENT checks were seen to fail on a copy whose IDENT reads 0xCFA0_0101 (every run that reads
+IDENT) and on the 1.1 RTL (``narrow reads of IDENT give 00000000``), and on three scratch edits of the
+decode and read gating.
+
 Not run
 -------
 

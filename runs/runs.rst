@@ -169,3 +169,23 @@ cell area, which leaves the taps out.
      - PASS (116 windows), 0 router markers
      - 8,538 (sign-off)
      - release_1_1.rst, hold_eco.rst
+   * - ECO 1, held-net route of the 140 changed nets (early scripts)
+     - working tree before b6dd1cc
+     - scratch detailed route; stopped after 36 minutes
+     - not timed
+     - not timed
+     - not timed
+     - n/a
+     - 12 to 15 markers left (shorts against held wires)
+     - n/a
+     - eco1.rst
+   * - ECO 1, incremental route in the ECO's session
+     - b6dd1cc (database: release 1.1 stages)
+     - ECO stage, hold ECO stage (nothing swapped), hand-off
+     - +12.6 (the hold stage's timing)
+     - 0
+     - +6.5 func and shift (FF)
+     - 0
+     - 0 router markers after seven iterations
+     - 8,574 (sign-off)
+     - eco1.rst

@@ -62,6 +62,54 @@ The port groups are timed in func mode. Sign-off gives the output groups, and a 
 session on the same SDC and SPEF gives the input groups (tests/ports/port_slack.tcl), because sign-off
 lists an input port only where it starts an endpoint's worst path.
 
+## Release 1.2 (in progress)
+
+Release 1.2 adds an identification register and spare cells by one all-layer ECO on the release 1.1
+database, so that software can read which release it talks to and a later fix can be metal-only.
+The frozen RTL, constraints and stages still rebuild release 1.1 (configuration `cfar`). The ECO is
+its own configuration, `cfar_eco1` (signoff/cfar_eco1.toml, with the locked limits of `cfar`, a
+`[frozen]` table on the 1.1 hand-off database that keeps placement, pins and outline, and the goals
+of no 1.1 cell moved and nets_rerouted recorded). What changed:
+
+- IDENT at 0x18 reads 0xCFA0_0102: design code 0xCFA0, revision 1.2 (releases 1.0 and 1.1 read 0
+  there). The RTL, bench and reset simulation changes are patches in eco/eco1, which
+  `make eco1-sources` applies to a copy under build/cfar_eco1/src before every sign-off run and CI
+  step on `cfar_eco1`. The bench's IDENT checks run inside the existing twelve runs.
+- `make CONFIG=cfar_eco1 handoff` copies the changed cone of the resynthesized copy into the 1.1
+  hand-off database (flow/eco1_cone.py, flow/eco1.tcl), adds the decode flop `data_select[6]` on its
+  neighbour's hclk leaf and scan chain, all 16 revision tie pairs and 18 spare groups (252 cells) on
+  sites freed from fill, routes the changed nets, traces the chain table, and runs the hold ECO stage
+  and the hand-off stage on the result. runs/eco1.rst records the run, and doc/integration.rst the
+  spare groups and the steps of a metal-only change.
+- The hold ECO stage now stops when an endpoint is still under its margin after the last round.
+- `make signoff` signs off `cfar` and then `cfar_eco1`, each with the command and every own check.
+
+Figures of the ECO come from the sign-off run of `cfar_eco1` on this session's build (commit
+b6dd1cc, ECO stage and hand-off as in runs/eco1.rst). It passed every check but the record check,
+which had no row for `cfar_eco1` yet. The release 1.1 figures are from its release run.
+
+| target of the ECO | limit | measured |
+|---|---|---|
+| setup at SS, func | at least +12 ps | +12.6 ps (1.1: +13.6) |
+| hold at FF, func and shift | at least +6 ps | +6.5 ps (1.1: +7.2) |
+| hold at SS and TT | no lower than in 1.1 (+15.3, +10.1) | +16.7 ps at SS, +10.8 ps at TT |
+| FF hold on the two new scan hops, both modes | reported | +19.6 and +38.0 ps (the hold ECO stage's timing) |
+| 1.1 cells moved, placement, pins, outline | none changed | cells_moved 0, frozen placement, pins and outline pass |
+| nets added or changed, and nets rerouted | reported | 97 added and 43 changed by the ECO; nets_rerouted 439, of which 301 were not touched by the ECO (97 of them clock nets) |
+| tie cells with open outputs | 16 | 16 of 32 |
+| static IR drop | 2% per rail | 0.81% VDD, 0.96% VSS |
+| clock-pin slew at TT, port registers against the mean | 60 ps, 50 ps | 39.2 ps, 36.9 ps |
+| power at 1 GHz on the bench workload | reported | 106.9 mW at TT |
+| size | reported | 53,198 cells, 8,574.4 um2 (1.1: 52,869, 8,537.7 um2) |
+| mutants on the patched copy | 26 of 30, control 14 of 20 | 26 of 30, control 15 of 20 |
+| coverage on the patched copy | 90% | 100% of lines and branches |
+
+![Routed ECO database, spare groups framed in green](runs/eco1.png)
+
+Not done yet: the release run, one `make signoff SIGNOFF_FLAGS=--record` from a clean checkout with
+an empty build folder, then `signoff run --release` on both configurations. Until then release 1.1
+(commit 5d793c1, records up to df9e06a) is the signed-off release.
+
 ## Release 1.1
 
 Release 1.1 gives the chip hold margin inside the block on the layout of release 1.0. It changes no
@@ -129,16 +177,19 @@ The test command is:
 `.ci/run` installs the Debian packages that the checks use when they are missing, checks that the
 tools are installed, and calls it. `make ci` runs:
 
-- `signoff run signoff/cfar.toml --only lock,design,bench,mutants,coverage`
+- `signoff run signoff/cfar.toml --only lock,design,bench,mutants,coverage`, then the same on
+  `signoff/cfar_eco1.toml` after `make eco1-sources` has written the patched copy
 - `make place`, the flow through synthesis, floorplan, scan swap, global placement, scan stitch and
   detailed placement, then `flow/check_placed.tcl` (no unconstrained endpoint, no SDC name that matches
   nothing, legal macros, every supply pin connected)
 - `signoff run signoff/cfar.toml --early build/cfar/placed.odb`
 - `tests/floorplan/check_floorplan.py` (the frozen outline, utilization on the L, the notch kept empty,
   pin sides, macro orientation, scan chains, routing layers)
-- the reference model's self-test and the four-state reset simulation (tests/reset_x)
+- the reference model's self-test and the four-state reset simulation (tests/reset_x), on the 1.1
+  sources and on the patched copy
 
-CI took 8.5 minutes on 8 cores from a clean checkout of commit cb5edb4 with an empty HOME. In a
+CI took 16 minutes on 7 cores, beside an ECO route on the other 8, from a clean checkout of commit
+b6dd1cc with an empty HOME (8.5 minutes on 8 cores at cb5edb4, before the ECO's checks). In a
 checkout without the locked limits beside it the lock check reads N/A; `signoff lock` passes in the
 project's own checkout.
 
@@ -146,10 +197,11 @@ project's own checkout.
 
 `make signoff` builds every stage that is out of date, from synthesis through routing with its ECO,
 the hold ECO, the hand-off database, the GDS and the hand-off views, then runs `signoff run signoff/cfar.toml` and
-the own checks: fanout on the cloned and hand-off databases, the scan shift simulation through all
+the own checks, and then does the same for `cfar_eco1` on the ECO's database (`make CONFIG=cfar_eco1
+signoff-config` alone). The own checks are fanout on the cloned and hand-off databases, the scan shift simulation through all
 nine chains, SLVT share and utilization of the L, the stage slack table, the four-state reset
-simulation, the readback of the plain SDC against sign-off's worst slack, and flat timing under a
-generated top beside the block alone. The target fails if the
+simulation, the readback of the plain SDC against sign-off's worst slack, flat timing under a
+generated top beside the block alone, and the port-group slack. The target fails if the
 command or any own check fails. Stages rerun when the content of their inputs changes. From a clean
 checkout with an empty build folder the release 1.0 run took 2 hours 47 minutes on 8 cores, 112
 minutes of it in the route stage. In the release 1.1 run the stages through routing took 2 hours 10
