@@ -257,6 +257,81 @@ The check also failed with a missing SDC (``FLAT FAIL: cannot read build/cfar/no
 with a top SPEF that held only one port net (``128 pins of the block lack parasitics``), with a SPEF
 that does not parse, and with a corner other than SS or FF.
 
+Release 1.2 build, both modes
+-----------------------------
+
+``make CONFIG=cfar_eco1 flat-timing`` ran on the ECO's hand-off views (commit b6dd1cc, the build of
+runs/eco1.rst), in func and shift mode at SS and FF, and passed. Inside the block the flat run reads
+the same setup in every case and the same hold within 0.01 ps: +17.06 ps at SS in both modes, +6.51 ps
+at FF against +6.52 ps alone, on ``table_builder.table_word[41]`` into
+``bank_read_mux.row_outer_early[42]`` SI. The FF tables of the two modes, from
+build/cfar_eco1/logs/flat_flat_*_FF.log:
+
+func mode at FF::
+
+    =======================  ===========  =======  ============
+    figure, ps               block alone  flat     flat - alone
+    =======================  ===========  =======  ============
+    clk_core port slew       22.1         22.3
+    hclk port slew           15.4         15.4
+    clk_core mean insertion  212.1        207.4
+    hclk mean insertion      84.2         80.0
+    clk_core top registers                207.4
+    hclk top registers                    80.0
+    internal setup           897.55       897.55   +0.00
+    s_axis inputs setup      290.08       271.45   -18.63
+    s_axis_tready setup      328.20       305.72   -22.48
+    m_axis outputs setup     210.62       181.64   -28.98
+    AHB inputs setup         1917.39      1897.47  -19.92
+    AHB outputs setup        1818.93      1805.31  -13.62
+    scan inputs setup        323.93       305.43   -18.50
+    scan outputs setup       274.56       250.65   -23.91
+    resets setup             934.98       875.08   -59.90
+    internal hold            6.52         6.51     -0.01
+    s_axis inputs hold       8.29         60.47    +52.18
+    s_axis_tready hold       154.92       120.42   -34.50
+    m_axis outputs hold      52.16        11.16    -41.00
+    AHB inputs hold          7.97         57.94    +49.97
+    AHB outputs hold         56.26        29.40    -26.86
+    scan inputs hold         8.78         58.74    +49.96
+    scan outputs hold        61.00        34.10    -26.90
+    resets hold              none         none
+    =======================  ===========  =======  ============
+
+shift mode at FF::
+
+    =======================  ===========  =======  ============
+    figure, ps               block alone  flat     flat - alone
+    =======================  ===========  =======  ============
+    clk_core port slew       22.1         22.3
+    hclk port slew           15.4         15.4
+    clk_core mean insertion  212.1        207.4
+    hclk mean insertion      84.2         80.0
+    clk_core top registers                207.4
+    hclk top registers                    80.0
+    internal setup           9897.55      9897.55  +0.00
+    s_axis inputs setup      5670.08      5651.45  -18.63
+    s_axis_tready setup      1634.44      1684.79  +50.35
+    m_axis outputs setup     1656.86      1695.36  +38.50
+    AHB inputs setup         5717.40      5697.48  -19.92
+    AHB outputs setup        1525.97      1613.32  +87.35
+    scan inputs setup        5815.59      5795.87  -19.72
+    scan outputs setup       5774.56      5750.65  -23.91
+    resets setup             1525.97      1613.32  +87.35
+    internal hold            6.52         6.51     -0.01
+    s_axis inputs hold       8.29         60.47    +52.18
+    s_axis_tready hold       154.92       120.42   -34.50
+    m_axis outputs hold      52.16        11.16    -41.00
+    AHB inputs hold          7.97         57.94    +49.97
+    AHB outputs hold         56.26        29.40    -26.86
+    scan inputs hold         8.78         58.74    +49.96
+    scan outputs hold        61.00        34.10    -26.90
+    resets hold              22.05        85.91    +63.86
+    =======================  ===========  =======  ============
+
+The port rows differ between the modes by the shift SDC's budgets (40% of the 10 ns period), and
+the internal rows agree.
+
 What was not checked
 --------------------
 
@@ -264,7 +339,8 @@ What was not checked
   apart from the block's port nets, and its clock is one buffer chain per clock.
 - Coupling between the block's and the top's wires, and crosstalk, which the installed tools do not
   analyse.
-- The shift-mode tables of the release 1.1 run, which were not compared with those below.
+- The shift-mode tables of the release 1.1 run, which were not compared with those above. On the
+  release 1.2 build both modes are compared.
 - The source of the 4 to 6 ps that the sign-off command's notes for this kit give. Their flat run had
   several blocks and 160,000 cells. Read with ``read_spef -path`` alone, as the notes describe, our
   block's internal hold at FF still read +4.27 ps (a modified copy of the script, not committed).

@@ -101,13 +101,32 @@ proc stage_of {name} {
 
 # WORST SLACK BY STAGE
 # Flops are judged at D, the SRAMs at every input pin and the clock gates at ENA.
+# Spare flops have their clock tied low by a tie cell and belong to no stage. They are counted apart.
+proc clock_tied_low {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set worst {}
 set unplaced {}
+set tied 0
 set counted 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   set name [$inst getName]
   if {[regexp {^(SDF|DFF)} $master]} {
+    if {[clock_tied_low $inst]} {
+      incr tied
+      continue
+    }
     set pins [list D]
     set key [stage_of $name]
     if {$key eq {}} {
@@ -173,6 +192,7 @@ proc line {widths values} {
   return [string trimright [join $cells "  "]]
 }
 puts "Worst setup slack by pipeline stage at SS in func mode, in ps, parasitics $parasitics."
+puts "Flops with the clock tied low (spares), in no stage: $tied"
 puts ""
 puts [rule $widths]
 puts [line $widths {stage holds "slack, ps" endpoint}]
