@@ -204,10 +204,43 @@ Figures of that run beside release 1.1:
 Sign-off's cells_added counts 313 of the 329 new cells. The 16 fewer match the tie cells with an
 open output in number, but which cells it leaves out was not checked. Its nets_rerouted of 439 is close to the DEF comparison's 97 new, 43 reconnected and 301
 rerouted nets (441); we did not find out which two nets make the difference. The full run was repeated
-with ``--record`` to write the ``cfar_eco1`` rows.
+on the same build with ``--record`` (``--out build/signoff/cfar_eco1_record``), which wrote the
+``cfar_eco1`` rows of runs/signoff.csv with the figures above and gave::
+
+    SIGNOFF PASS cfar_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Own checks on the ECO database
+------------------------------
+
+The same ``make CONFIG=cfar_eco1 signoff-config`` ran every own check after the command:
+
+- fanout (1.1 cloned database and ECO hand-off), scan shift through all nine chains with the ECO's
+  chain table (chain 8: 148 flops), SLVT share (6.1% of 53,198 cells) and routed utilization (52.0%
+  of the L core), the four-state reset simulation on the patched sources (IDENT reads cfa00102),
+  readback of the plain SDC in 12 mode and corner combinations (within 0.33 ps of sign-off), flat
+  timing in both modes (runs/flat_timing.rst) and the port-group slack at SS and FF passed.
+- The stage slack check failed::
+
+    FAIL register spare_00_flop_0 matches no stage
+    STAGE SLACK FAIL: 36 registers match no stage
+
+  The spare flops belong to no pipeline stage. The check now leaves out flops whose clock pin a TIELO
+  drives and prints their count, and ``make CONFIG=cfar_eco1 stage-slack`` then passed on the same
+  database. A flop that no clock reaches for another reason still fails it.
+
+Release 1.1 in the same session
+-------------------------------
+
+``make CONFIG=cfar signoff-config`` ran on the release 1.1 build with the changed scripts (the hold
+ECO stage rerun gave the same eco_hold.odb, so the hand-off stage stayed up to date). Every own check
+passed. The command passed every check but ``routing``, whose router was killed by the kernel for
+memory while the ECO's detailed route ran beside it. ``signoff run signoff/cfar.toml --only routing``
+then passed (6 of 6 items) on the same build.
 
 What was not done
 -----------------
 
 - The held-net method on the ECO, beyond the stopped early run.
 - The 301 rerouted nets were not traced one by one to the lost setup.
+- The release run of 1.2, one ``make signoff`` from a clean checkout with an empty build folder, and
+  ``signoff run --release`` on both configurations.

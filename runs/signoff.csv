@@ -15,3 +15,19 @@ cfar,setup_slack_ns,0.013557
 cfar,synth_cells,44075
 cfar,timed_endpoints,44407
 cfar,wire_length_um,476717
+cfar_eco1,bench_latency_cycles,14
+cfar_eco1,bench_map_cycles,131092
+cfar_eco1,cell_area_um2,8574.43
+cfar_eco1,core_area_um2,55322.4
+cfar_eco1,die_area_um2,57501.2
+cfar_eco1,excepted_endpoints,1188
+cfar_eco1,exceptions,10
+cfar_eco1,hold_slack_ns,0.006516
+cfar_eco1,latency_spread_cycles,0
+cfar_eco1,max_delays_ns,11
+cfar_eco1,period_ns,1
+cfar_eco1,power_mw,106.868
+cfar_eco1,setup_slack_ns,0.012597
+cfar_eco1,synth_cells,43820
+cfar_eco1,timed_endpoints,44412
+cfar_eco1,wire_length_um,477079

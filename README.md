@@ -20,6 +20,10 @@ under a generated top among them. The build is that of commit 5d793c1, and the r
 *Release 1.1 run* (runs/release_1_1.rst). `signoff run signoff/cfar.toml --release` on the same build
 gave SIGNOFF PASS as well.
 
+Release 1.2, an ECO on this database that adds an identification register and spare cells, is built
+and gave SIGNOFF PASS on a development build, but its release run has not been made (section Release
+1.2 below).
+
 One item stays open in signoff/pending. The eight reset synchronizer flops are kept off the scan
 chains (`full_scan`), because no ASAP7 scan flop has an asynchronous reset, and the faults on them and
 their reset gates are not testable by scan.
@@ -86,7 +90,10 @@ of no 1.1 cell moved and nets_rerouted recorded). What changed:
 
 Figures of the ECO come from the sign-off run of `cfar_eco1` on this session's build (commit
 b6dd1cc, ECO stage and hand-off as in runs/eco1.rst). It passed every check but the record check,
-which had no row for `cfar_eco1` yet. The release 1.1 figures are from its release run.
+which had no row for `cfar_eco1` yet, and the same run with `--record` gave SIGNOFF PASS (29 checks
+passed), writing the `cfar_eco1` rows of runs/signoff.csv. Every own check passed on the ECO database
+after the stage slack check learned to leave out the spare flops. The release 1.1 figures are from its
+release run.
 
 | target of the ECO | limit | measured |
 |---|---|---|
@@ -188,8 +195,9 @@ tools are installed, and calls it. `make ci` runs:
 - the reference model's self-test and the four-state reset simulation (tests/reset_x), on the 1.1
   sources and on the patched copy
 
-CI took 16 minutes on 7 cores, beside an ECO route on the other 8, from a clean checkout of commit
-b6dd1cc with an empty HOME (8.5 minutes on 8 cores at cb5edb4, before the ECO's checks). In a
+CI took 15.5 minutes on 8 cores, beside a sign-off run on the other 7, from a clean checkout of commit
+444e0ba with an empty HOME (8.5 minutes on 8 cores at cb5edb4, before the ECO's checks). Later commits
+change only records and documents. In a
 checkout without the locked limits beside it the lock check reads N/A; `signoff lock` passes in the
 project's own checkout.
 
