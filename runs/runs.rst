@@ -181,11 +181,12 @@ cell area, which leaves the taps out.
      - eco1.rst
    * - ECO 1, incremental route in the ECO's session
      - b6dd1cc (database: release 1.1 stages)
-     - ECO stage, hold ECO stage (nothing swapped), hand-off
-     - +12.6 (the hold stage's timing)
+     - ECO stage, hold ECO stage (nothing swapped), hand-off, signoff run of cfar_eco1 with --record;
+       SIGNOFF PASS, own checks pass after the stage slack fix (444e0ba)
+     - +12.6 (sign-off)
      - 0
      - +6.5 func and shift (FF)
      - 0
-     - 0 router markers after seven iterations
+     - PASS (116 windows), 0 router markers after seven iterations
      - 8,574 (sign-off)
      - eco1.rst
