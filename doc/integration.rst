@@ -487,7 +487,7 @@ the minimum input and output delay. Output groups are taken from the sign-off ru
 input port only where it starts an endpoint's worst path, so input groups come from our own session
 with the same SDC, SPEF and corner, which matches sign-off on every output group.
 
-.. list-table:: Worst slack in func mode, ps
+.. list-table:: Worst slack in func mode, ps, on the release 1.2 hand-off database (release 1.1 in brackets where it differs)
    :header-rows: 1
 
    * - port group
@@ -495,38 +495,44 @@ with the same SDC, SPEF and corner, which matches sign-off on every output group
      - hold, SS
      - hold, FF
    * - ``s_axis`` inputs
-     - +60.4
-     - +59.2
-     - +9.5
+     - +61.2 (+60.4)
+     - +58.0 (+59.2)
+     - +8.6 (+9.5)
    * - ``s_axis_tready``
-     - +116.9
-     - +293.7
-     - +153.9
+     - +116.2 (+116.9)
+     - +294.7 (+293.7)
+     - +154.6 (+153.9)
    * - ``m_axis`` outputs
-     - +72.1
-     - +97.2
+     - +71.1 (+72.1)
+     - +97.5 (+97.2)
      - +51.8
    * - AHB inputs
-     - +1,765.5
-     - +34.7
-     - +7.8
+     - +1,764.4 (+1,765.5)
+     - +35.0 (+34.7)
+     - +8.3 (+7.8)
    * - AHB outputs
-     - +1,615.7
-     - +116.8
-     - +55.6
+     - +1,569.8 (+1,615.7)
+     - +116.9 (+116.8)
+     - +55.9 (+55.6)
+
+The figures are those of ``make port-slack`` in the release 1.2 run (runs/release_1_2.rst) on both
+configurations. The AHB outputs' setup now ends at ``hrdata[0]`` through the IDENT read terms.
 
 The worst setup paths of ``s_axis_tready`` and ``m_axis_tvalid`` start at ``core_reset_sync``, whose
 output holds both low in reset.
 
 For the top's flat timing the hold margin at FF is the table's hold column on top of the 8 ps hold
 uncertainty. An input changes at the earliest at the mean clock arrival (0 ps minimum input delay),
-and the ``s_axis`` inputs then have 9.5 ps and the AHB inputs 7.8 ps to spare. The top's launch flops
+and the ``s_axis`` inputs then have 8.6 ps and the AHB inputs 8.3 ps to spare. The top's launch flops
 must therefore not clock earlier than our mean arrival by more than that, so its clock at our port
 must be balanced to the mean insertion delay above. The outputs change at least 51.8 ps after the mean
 arrival at FF, which is the hold the receiving flops can take.
 
-Inside the block the worst hold at FF is +7.2 ps, on the scan input of ``stream_out.m_axis_tdata[12]``. Timed flat under a top, the block's internal hold and setup equal those of the block
-alone at SS and FF in both modes, to within 0.01 ps. The measured flat-to-block hold difference is
+Inside the block the worst hold at FF is +6.5 ps in release 1.2, on the scan input of
+``bank_read_mux.row_outer_early[42]`` (+7.2 ps in release 1.1, on the scan input of
+``stream_out.m_axis_tdata[12]``). Timed flat under a top, the block's internal hold and setup equal
+those of the block alone at SS and FF in both modes, to within 0.01 ps, in both releases
+(runs/flat_timing.rst). The measured flat-to-block hold difference is
 therefore 0 ps, in place of the 4 to 6 ps that the sign-off command's notes for this kit give, and the
 top does not need to keep a hold margin for paths inside the block.
 

@@ -229,9 +229,16 @@ The 1.1 sources in the same CI run gave 28 of 30 and 15 of 20.
   mutant changes no output, but the proof leaves the tie-cell instances out and cannot show it. No
   test can catch it.
 - Mutant 29, ``beat_reach[2]`` stuck at 0 in the bank ring's ``next_cell``, was set aside in 1.1 by
-  its proof (0.01 s). In both 1.2 runs the same proof reached its time limit, under a machine load of
-  11 to 13, and it counts as a survivor. The bank ring is not changed by the ECO. This is the draw's
-  second survivor more than in 1.1, and it leaves no margin on the bar of 26.
+  its proof (0.01 s). In the 1.2 runs it counts as a survivor. An earlier version of this record put
+  that down to the proof's time limit under machine load; the proof logs say otherwise. In all three
+  runs of ``cfar_eco1`` whose logs were read (the development build's two sign-off runs and the release
+  1.2 run, mutants/proofs/proof29.log) sign-off ran a sequential proof (``dprove``) on it, which found
+  no failing output in 7 frames and stopped at its limit of 8 frames after 0.00 to 0.02 s, so the
+  proof is undecided at its frame limit. The 1.1 proof of the same mutant ends in a combinational SAT
+  call instead. Why sign-off chose a different proof for the patched copy was not found. The bank
+  ring is not changed by the ECO, and no bench run catches the mutant in either release, so it needs
+  a better test (not written). This is the draw's second survivor more than in 1.1, and it leaves no
+  margin on the bar of 26.
 - Survivors 10, 25, 90, 96, 99, 101 and 106 are those of 1.1, argued above.
 
 The IDENT checks were seen to fail on a copy whose IDENT reads 0xCFA0_0101 (every run that reads

@@ -190,3 +190,14 @@ cell area, which leaves the taps out.
      - PASS (116 windows), 0 router markers after seven iterations
      - 8,574 (sign-off)
      - eco1.rst
+   * - release 1.2, one make signoff from an empty build folder
+     - 306430d
+     - every stage of cfar and cfar_eco1, both signoff runs with --record and every own check, then
+       --release on both; SIGNOFF PASS on all four runs
+     - +12.6 (sign-off; cfar +13.6)
+     - 0
+     - +6.5 func and shift (FF; cfar +7.2)
+     - 0
+     - PASS (116 windows), 0 router markers
+     - 8,574 (sign-off)
+     - release_1_2.rst

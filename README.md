@@ -7,58 +7,62 @@ SRAMs, takes every window sum from table corners and sends a 4-bit hit mask per 
 the beat that completes its windows. It is hardened as one flat ASAP7 block, top module `cfar`, for
 1.0 GHz at SS (0.63 V, 100 C), inside an L-shaped outline.
 
-![Routed cfar: SRAM row in the west arm, flops coloured by unit](runs/routed.png)
+![Routed cfar, release 1.2: SRAM row in the west arm, flops coloured by unit, spare groups framed in green](runs/eco1.png)
 
-The picture is the routed hand-off database of the release 1.1 run, drawn by flow/picture.py (the same
-file as for release 1.0).
+The picture is the routed hand-off database of the release 1.2 run (configuration `cfar_eco1`, the
+build of commit 306430d), drawn by flow/picture.py; drawn again from that run's database it equals
+the committed file byte for byte. runs/routed.png is the same view of release 1.1.
 
 ## Status
 
-Release 1.1 is signed off. `make signoff` from a clean checkout with an empty build folder gave
-SIGNOFF PASS (27 checks passed, the rest not applicable), and every own check passed, flat timing
-under a generated top among them. The build is that of commit 5d793c1, and the run is recorded in
-*Release 1.1 run* (runs/release_1_1.rst). `signoff run signoff/cfar.toml --release` on the same build
-gave SIGNOFF PASS as well.
-
-Release 1.2, an ECO on this database that adds an identification register and spare cells, is built
-and gave SIGNOFF PASS on a development build, but its release run has not been made (section Release
-1.2 below).
+Release 1.2 is signed off. One `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of commit
+306430d with an empty build folder built release 1.1 from the RTL (configuration `cfar`) and the ECO
+on its database (configuration `cfar_eco1`), and gave SIGNOFF PASS on both (28 and 29 checks passed,
+the rest not applicable), with every own check passing on both. `signoff run --release` on the same
+build then gave SIGNOFF PASS on `cfar` (29 passed) and on `cfar_eco1` (30 passed). It
+left runs/signoff.csv unchanged. The run is recorded in *Release 1.2 run* (runs/release_1_2.rst).
 
 One item stays open in signoff/pending. The eight reset synchronizer flops are kept off the scan
 chains (`full_scan`), because no ASAP7 scan flop has an asynchronous reset, and the faults on them and
-their reset gates are not testable by scan.
+their reset gates are not testable by scan. In release 1.2 the 36 flops of the spare groups are off
+the chains too, with their clocks and inputs tied low until a metal-only ECO uses them.
 
-Hold at FF is +7.2 ps, over the +6 ps margin that release 1.1 set for the chip's flat timing. Timed
+Hold at FF is +6.5 ps, over the +6 ps margin that release 1.1 set for the chip's flat timing. Timed
 flat under a generated top (`make flat-timing`, runs/flat_timing.rst), the block reads the same hold
-inside as alone.
+inside as alone, within 0.01 ps, in both modes.
 
-Every figure in the table comes from the release 1.1 run. Figures that rest on the SRAM's typical-only
-view are estimates.
+Every figure in the table comes from the release 1.2 run on `cfar_eco1`, and the figures of release
+1.1 in brackets from the same run on `cfar`, which equal those of the release 1.1 run. Figures that
+rest on the SRAM's typical-only view are estimates.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| setup at SS with OCV, extracted, func | no negative slack at 1.0 ns | +13.6 ps | sign-off |
-| setup at SS, shift | no negative slack at 10 ns | +1.17 ns | sign-off |
-| hold at FF, func and shift | no negative slack, +6 ps for the chip | +7.2 ps | sign-off |
-| hold at SS and TT, func and shift | no negative slack | +15.3 ps at SS, +10.1 ps at TT | sign-off |
+| setup at SS with OCV, extracted, func | no negative slack at 1.0 ns; at least +12 ps for the ECO | +12.6 ps (+13.6) | sign-off |
+| setup at SS, shift | no negative slack at 10 ns | +1.13 ns (+1.17), hresetn to hrdata[0] | sign-off |
+| hold at FF, func and shift | no negative slack, +6 ps for the chip | +6.5 ps (+7.2) | sign-off |
+| hold at SS and TT, func and shift | no negative slack, for the ECO no lower than in 1.1 | +16.7 ps at SS, +10.8 ps at TT (+15.3, +10.1) | sign-off |
+| FF hold on the two new scan hops at `data_select[6]`, both modes | reported | +19.6 and +38.0 ps | hold ECO stage |
 | recovery at SS | no negative slack | +906 ps | sign-off |
 | removal in shift mode | no negative slack | no removal arc | sign-off |
-| s_axis inputs | 380 ps budget | setup +60.4 ps at SS, hold +59.2 ps at SS and +9.5 ps at FF | make port-slack |
-| s_axis_tready | 380 ps budget | setup +116.9 ps at SS, hold +293.7 ps at SS and +153.9 ps at FF | make port-slack |
-| m_axis outputs | 520 ps budget | setup +72.1 ps at SS, hold +97.2 ps at SS and +51.8 ps at FF | make port-slack |
-| AHB-Lite inputs | 1.8 ns budget | setup +1.77 ns at SS, hold +34.7 ps at SS and +7.8 ps at FF | make port-slack |
-| AHB-Lite outputs | 1.8 ns budget | setup +1.62 ns at SS, hold +116.8 ps at SS and +55.6 ps at FF | make port-slack |
-| port registers against the mean clock arrival | 50 ps (5% of the period) | 36.7 ps at SS, none of 226 registers over | sign-off |
-| clock-pin slew at TT | 60 ps | 39.2 ps, none of 10,370 pins over | sign-off |
+| s_axis inputs | 380 ps budget | setup +61.2 ps at SS, hold +58.0 ps at SS and +8.6 ps at FF | make port-slack |
+| s_axis_tready | 380 ps budget | setup +116.2 ps at SS, hold +294.7 ps at SS and +154.6 ps at FF | make port-slack |
+| m_axis outputs | 520 ps budget | setup +71.1 ps at SS, hold +97.5 ps at SS and +51.8 ps at FF | make port-slack |
+| AHB-Lite inputs | 1.8 ns budget | setup +1.76 ns at SS, hold +35.0 ps at SS and +8.3 ps at FF | make port-slack |
+| AHB-Lite outputs | 1.8 ns budget | setup +1.57 ns at SS (+1.62), hold +116.9 ps at SS and +55.9 ps at FF | make port-slack |
+| port registers against the mean clock arrival | 50 ps (5% of the period) | 36.9 ps at SS (36.7), none of 226 registers over | sign-off |
+| clock-pin slew at TT | 60 ps | 39.2 ps, none of 10,371 pins over | sign-off |
+| 1.1 cells moved; placement, pins and outline of 1.1 | none | cells_moved 0; frozen placement, pins and outline 0 changes | sign-off |
+| cells added, nets rerouted | reported | 329 new cells (sign-off's cells_added 313 leaves out the 16 ties with no connected pin); 97 nets added and 43 changed by the ECO, nets_rerouted 439 | sign-off, runs/eco1.rst |
+| tie cells with open outputs | 16 | 16 of 32 | runs/eco1.rst |
 | latency, one fixed value | at most 14 cycles | 14 on every mask beat, spread 0 | sign-off bench |
-| mutants | 26 of 30, control 14 of 20 | 28 of 30, control 15 of 20 | sign-off |
+| mutants, on the patched copy | 26 of 30, control 14 of 20 | 26 of 30 (28), control 15 of 20 | sign-off |
 | coverage | 90% | 100% of lines and branches | sign-off |
 | cycles per 512-row map | at most 138,888 | 131,092 | sign-off bench, test=workload |
 | fanout of datapath flops | at most 24 sinks | 24 at most after cloning (159 flops, 506 copies) and on the hand-off database | make check-fanout |
-| SLVT share | at most 35% of cells | 6.2% of 52,869 routed cells | make metrics |
+| SLVT share | at most 35% of cells | 6.1% of 53,198 routed cells | make metrics |
 | static IR drop, fed where the chip's M8 straps cross the M7 pins | 2% per rail | 0.81% VDD, 0.96% VSS | sign-off |
 | power at 1 GHz on the bench workload | reported | 106.9 mW at TT | sign-off |
-| size | about 50,000 placed cells | 52,869 cells after routing, 44,075 after synthesis | sign-off |
+| size | about 50,000 placed cells | 53,198 cells after routing (52,869), 8,574.4 um2 (8,537.7); 43,820 after synthesis | sign-off |
 | outline | L, W = 2H, notch 0.4W x 0.5H, die 57,500 to 57,502 um2 | 339.12 x 169.56 um, 57,501 um2 | sign-off goals |
 | utilization of the L core | 40 to 52% at the floorplan, 52 +/- 2% routed | 49.2% at the floorplan, 52.0% routed | make metrics |
 
@@ -66,14 +70,15 @@ The port groups are timed in func mode. Sign-off gives the output groups, and a 
 session on the same SDC and SPEF gives the input groups (tests/ports/port_slack.tcl), because sign-off
 lists an input port only where it starts an endpoint's worst path.
 
-## Release 1.2 (in progress)
+## Release 1.2
 
 Release 1.2 adds an identification register and spare cells by one all-layer ECO on the release 1.1
-database, so that software can read which release it talks to and a later fix can be metal-only.
-The frozen RTL, constraints and stages still rebuild release 1.1 (configuration `cfar`). The ECO is
-its own configuration, `cfar_eco1` (signoff/cfar_eco1.toml, with the locked limits of `cfar`, a
-`[frozen]` table on the 1.1 hand-off database that keeps placement, pins and outline, and the goals
-of no 1.1 cell moved and nets_rerouted recorded). What changed:
+database, so that software can read which release of the block it talks to, and so that a later fix
+can be a metal-only change instead of reopening the base layers. The frozen RTL, constraints and
+stages still rebuild release 1.1 (configuration `cfar`). The ECO is its own configuration, `cfar_eco1`
+(signoff/cfar_eco1.toml, with the locked limits of `cfar`, a `[frozen]` table on the 1.1 hand-off
+database that keeps placement, pins and outline, and the goals of no 1.1 cell moved and nets_rerouted
+recorded). What changed:
 
 - IDENT at 0x18 reads 0xCFA0_0102: design code 0xCFA0, revision 1.2 (releases 1.0 and 1.1 read 0
   there). The RTL, bench and reset simulation changes are patches in eco/eco1, which
@@ -82,40 +87,26 @@ of no 1.1 cell moved and nets_rerouted recorded). What changed:
 - `make CONFIG=cfar_eco1 handoff` copies the changed cone of the resynthesized copy into the 1.1
   hand-off database (flow/eco1_cone.py, flow/eco1.tcl), adds the decode flop `data_select[6]` on its
   neighbour's hclk leaf and scan chain, all 16 revision tie pairs and 18 spare groups (252 cells) on
-  sites freed from fill, routes the changed nets, traces the chain table, and runs the hold ECO stage
-  and the hand-off stage on the result. runs/eco1.rst records the run, and doc/integration.rst the
-  spare groups and the steps of a metal-only change.
+  sites freed from fill with no 1.1 cell moved, routes the changed nets, traces the chain table, and
+  runs the hold ECO stage and the hand-off stage on the result. runs/eco1.rst records the ECO, and
+  doc/integration.rst gives the spare groups and the steps of a metal-only change.
 - The hold ECO stage now stops when an endpoint is still under its margin after the last round.
 - `make signoff` signs off `cfar` and then `cfar_eco1`, each with the command and every own check.
 
-Figures of the ECO come from the sign-off run of `cfar_eco1` on this session's build (commit
-b6dd1cc, ECO stage and hand-off as in runs/eco1.rst). It passed every check but the record check,
-which had no row for `cfar_eco1` yet, and the same run with `--record` gave SIGNOFF PASS (29 checks
-passed), writing the `cfar_eco1` rows of runs/signoff.csv. Every own check passed on the ECO database
-after the stage slack check learned to leave out the spare flops. The release 1.1 figures are from its
-release run.
+The figures that moved from release 1.1: setup at SS from +13.6 to +12.6 ps func and from +1.17 to
++1.13 ns shift, hold at FF from +7.2 to +6.5 ps, hold at SS from +15.3 to +16.7 ps and at TT from
++10.1 to +10.8 ps, the port registers' distance from the mean arrival from 36.7 to 36.9 ps, cells from
+52,869 to 53,198, and mutants from 28 to 26 of 30. The ECO's detailed route rerouted 301 nets that the
+ECO did not touch, 97 of them clock nets, which took setup at SS down by 1 ps and moved the thinnest
+FF hold to an old scan hop (runs/eco1.rst). The held-net method that keeps every other net's wiring
+did not route this ECO clean (runs/eco1.rst, *Routing*). The mutant draw lost two: IDENT bit 15
+stuck at 0 changes no output (the bit is 0), and mutant 29, which sign-off set aside by a proof in
+release 1.1, gets a sequential proof on the patched copy that stops undecided at its frame limit and
+is caught by no bench run (runs/mutants.rst).
 
-| target of the ECO | limit | measured |
-|---|---|---|
-| setup at SS, func | at least +12 ps | +12.6 ps (1.1: +13.6) |
-| hold at FF, func and shift | at least +6 ps | +6.5 ps (1.1: +7.2) |
-| hold at SS and TT | no lower than in 1.1 (+15.3, +10.1) | +16.7 ps at SS, +10.8 ps at TT |
-| FF hold on the two new scan hops, both modes | reported | +19.6 and +38.0 ps (the hold ECO stage's timing) |
-| 1.1 cells moved, placement, pins, outline | none changed | cells_moved 0, frozen placement, pins and outline pass |
-| nets added or changed, and nets rerouted | reported | 97 added and 43 changed by the ECO; nets_rerouted 439, of which 301 were not touched by the ECO (97 of them clock nets) |
-| tie cells with open outputs | 16 | 16 of 32 |
-| static IR drop | 2% per rail | 0.81% VDD, 0.96% VSS |
-| clock-pin slew at TT, port registers against the mean | 60 ps, 50 ps | 39.2 ps, 36.9 ps |
-| power at 1 GHz on the bench workload | reported | 106.9 mW at TT |
-| size | reported | 53,198 cells, 8,574.4 um2 (1.1: 52,869, 8,537.7 um2) |
-| mutants on the patched copy | 26 of 30, control 14 of 20 | 26 of 30, control 15 of 20 |
-| coverage on the patched copy | 90% | 100% of lines and branches |
-
-![Routed ECO database, spare groups framed in green](runs/eco1.png)
-
-Not done yet: the release run, one `make signoff SIGNOFF_FLAGS=--record` from a clean checkout with
-an empty build folder, then `signoff run --release` on both configurations. Until then release 1.1
-(commit 5d793c1, records up to df9e06a) is the signed-off release.
+To build release 1.1, check out commit 5d793c1 and run `make signoff` with an empty build folder. At
+306430d, `make signoff-config` (configuration `cfar`, the default) builds and signs off the same
+database, whose placed, final and hand-off DEF equal those of release 1.1 byte for byte.
 
 ## Release 1.1
 
@@ -171,7 +162,8 @@ and the floorplan check in CI holds it.
 ## Tools
 
 The project needs the installed sign-off command `signoff`, which judges the build against the locked
-limits in signoff/cfar.limits.toml (configuration signoff/cfar.toml). It also needs OpenROAD and
+limits in signoff/cfar.limits.toml and signoff/cfar_eco1.limits.toml (configurations signoff/cfar.toml
+and signoff/cfar_eco1.toml). It also needs OpenROAD and
 OpenROAD-flow-scripts with the ASAP7 platform (`FLOW_HOME`), Yosys with read_slang, Verilator, Icarus
 Verilog and Python 3 with NumPy. The installed OpenROAD, ORFS and Yosys are used as they are.
 
@@ -195,9 +187,9 @@ tools are installed, and calls it. `make ci` runs:
 - the reference model's self-test and the four-state reset simulation (tests/reset_x), on the 1.1
   sources and on the patched copy
 
-CI took 15.5 minutes on 8 cores, beside a sign-off run on the other 7, from a clean checkout of commit
-444e0ba with an empty HOME (8.5 minutes on 8 cores at cb5edb4, before the ECO's checks). Later commits
-change only records and documents. In a
+CI took 15.1 minutes on 7 cores (8 to 14), beside the release 1.2 run on the other 8, from a clean
+checkout of commit 16ff05d with an empty HOME (8.5 minutes on 8 cores at cb5edb4, before the ECO's
+checks). Later commits change only records and documents. In a
 checkout without the locked limits beside it the lock check reads N/A; `signoff lock` passes in the
 project's own checkout.
 
@@ -213,7 +205,11 @@ generated top beside the block alone, and the port-group slack. The target fails
 command or any own check fails. Stages rerun when the content of their inputs changes. From a clean
 checkout with an empty build folder the release 1.0 run took 2 hours 47 minutes on 8 cores, 112
 minutes of it in the route stage. In the release 1.1 run the stages through routing took 2 hours 10
-minutes and the rest, from the hold ECO to the last own check, about 50 minutes.
+minutes and the rest, from the hold ECO to the last own check, about 50 minutes. The release 1.2 run
+(both configurations) took 5 hours 39 minutes on 8 cores: 2 hours 44 minutes through routing, 68
+minutes for the hold ECO, hand-off, views, sign-off and own checks of `cfar`, 45 minutes for the
+ECO's synthesis and stage, and 62 minutes for the rest of `cfar_eco1`. The ECO stage's detailed
+route needs about 26 GB: run nothing large beside it.
 
 ## Layout of the tree
 
