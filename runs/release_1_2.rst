@@ -8,8 +8,9 @@ command and every own check on it, then applied the ECO's patches to a copy, syn
 ECO stage, the hold ECO stage and the hand-off stage on the 1.1 database (configuration
 ``cfar_eco1``), and ran the sign-off command and every own check on that. Nothing was stopped,
 restarted or fast-forwarded. The clone stood beside the project's checkout, so the lock check could
-run in it. Nothing else ran on the machine but the two ``--release`` runs below and, before the route
-stage, one CI run on cores 8 to 14.
+run in it. Beside it ran only the two ``--release`` runs below, one CI run on cores 8 to 14 (about
+04:16 to 04:31, from synthesis into the first minutes of routing) and small one-core scripts that read
+finished files.
 
 =========================================  ========
 stage                                      time
@@ -30,8 +31,8 @@ sign-off command, ``cfar_eco1``            1,771 s
 own checks, ``cfar_eco1``                  about 21 minutes
 =========================================  ========
 
-The route stage took 8,721 s against 6,805 s in the release 1.1 run; its first 15 minutes ran beside
-the CI run. Its output is the same: the placed, final, hold-ECO and hand-off DEF of ``cfar`` equal
+The route stage took 8,721 s against 6,805 s in the release 1.1 run; why was not looked into. Its
+output is the same: the placed, final, hold-ECO and hand-off DEF of ``cfar`` equal
 those of the development build of release 1.2 (and so those of release 1.1) byte for byte.
 The ECO stage, the hold ECO stage and the hand-off stage of ``cfar_eco1`` gave eco1.def,
 eco_hold.def, handoff.def and the chain table equal to those of the development build of release 1.2
