@@ -3,7 +3,8 @@ SHELL := /bin/bash
 
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
-# Release 1.1 is the configuration cfar. Release 1.2 (cfar_eco1) is an ECO on its hand-off database.
+# Release 1.1 is the configuration cfar. Release 1.2 (cfar_eco1) is an ECO on its hand-off database, and release 1.3
+# (cfar_eco2) a metal-only ECO on that of release 1.2.
 CONFIG ?= cfar
 BUILD := build/$(CONFIG)
 LOGS := $(BUILD)/logs
@@ -94,17 +95,21 @@ route: cts
 
 # Hold ECO on the routed database, in rounds timed on extracted parasitics as sign-off times them. What it changed
 # comes from comparing the DEF before and after it.
-.PHONY: eco_hold eco1
+# On the metal-only ECO the stage only checks (CFAR_HOLD_CHECK_ONLY=1), since no cell may change there.
+.PHONY: eco_hold eco1 eco2
 ifeq ($(CONFIG),cfar_eco1)
 HOLD_INPUT := eco1
+else ifeq ($(CONFIG),cfar_eco2)
+HOLD_INPUT := eco2
 else
 HOLD_INPUT := final
 endif
+HOLD_CHECK_ONLY := $(if $(filter cfar_eco2,$(CONFIG)),1,0)
 
-eco_hold: $(if $(filter cfar_eco1,$(CONFIG)),eco1,route)
+eco_hold: $(if $(filter cfar_eco1 cfar_eco2,$(CONFIG)),$(HOLD_INPUT),route)
 	$(call stage,eco_hold,$(BUILD)/$(HOLD_INPUT).odb flow/eco_hold.tcl flow/hold_timing.tcl flow/copy_timing.tcl flow/extract.tcl flow/compare_def.py constraints/cfar_shift.sdc $(BACKEND_SCRIPTS) $(KIT_SEQUENTIAL),$(BUILD)/eco_hold.odb, \
 	  $(KIT_COPY) && \
-	  CFAR_STAGE_INPUT=$(HOLD_INPUT).odb $(BACKEND_OPENROAD) flow/eco_hold.tcl && \
+	  CFAR_HOLD_CHECK_ONLY=$(HOLD_CHECK_ONLY) CFAR_STAGE_INPUT=$(HOLD_INPUT).odb $(BACKEND_OPENROAD) flow/eco_hold.tcl && \
 	  taskset -c $(BACKEND_CPUS) $(PYTHON) flow/compare_def.py $(BUILD)/$(HOLD_INPUT).def $(BUILD)/eco_hold.def \
 	    $(BUILD)/reports/eco_hold_changes.rpt)
 
@@ -142,6 +147,34 @@ eco1:
 	$(MAKE) CONFIG=cfar_eco1 eco1
 endif
 
+# ECO 2 on the release 1.2 hand-off database: the netlist patch of eco/eco2/spares.tsv on spare cells and a revision
+# tie, routed by the held-net method. Nets whose pins change are routed again, or, where they only gained pins, keep
+# their wiring and gain a branch. Every other net keeps its wiring.
+ECO2_SCRIPTS := eco/eco2/spares.tsv flow/eco2.tcl flow/held_nets.py flow/held_route.tcl flow/held_merge.py \
+  flow/chain_table.py flow/compare_def.py
+ECO2_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+
+ifeq ($(CONFIG),cfar_eco2)
+eco2: eco2-synth
+	$(MAKE) CONFIG=cfar_eco1 handoff
+	$(call stage,eco2,build/cfar_eco1/handoff.odb $(BUILD)/synth.v $(ECO2_SCRIPTS) $(STAGE_SCRIPTS),$(BUILD)/eco2.odb, \
+	  CFAR_ECO2_PATCH=eco/eco2/spares.tsv CFAR_STAGE_INPUT=../cfar_eco1/handoff.odb $(BACKEND_OPENROAD) flow/eco2.tcl && \
+	  $(PYTHON) flow/held_nets.py hold --lef $(ECO2_LEF) --branch $(BUILD)/eco2_branches.txt \
+	    $(BUILD)/eco2_placed.def $(BUILD)/eco2_nets.txt $(BUILD)/eco2_held.def && \
+	  CFAR_HELD_DEF=$(BUILD)/eco2_held.def CFAR_HELD_ROUTED=$(BUILD)/eco2_held_routed.def \
+	    CFAR_HELD_DRC=$(BUILD)/reports/eco2_held_drc.rpt $(BACKEND_OPENROAD) flow/held_route.tcl && \
+	  $(PYTHON) flow/held_nets.py splice --branch $(BUILD)/eco2_branches.txt $(BUILD)/eco2_placed.def \
+	    $(BUILD)/eco2_held_routed.def $(BUILD)/eco2_nets.txt $(BUILD)/eco2.def && \
+	  taskset -c $(BACKEND_CPUS) openroad -python -no_init -exit flow/held_merge.py $(BUILD)/eco2_placed.odb $(BUILD)/eco2.def \
+	    $(BUILD)/eco2_wired_nets.txt $(BUILD)/eco2.odb && \
+	  taskset -c $(BACKEND_CPUS) openroad -python -no_init -exit flow/chain_table.py $(BUILD)/eco2.odb $(BUILD)/scan_chains.tsv && \
+	  taskset -c $(BACKEND_CPUS) $(PYTHON) flow/compare_def.py build/cfar_eco1/handoff.def $(BUILD)/eco2.def \
+	    $(BUILD)/reports/eco2_changes.rpt)
+else
+eco2:
+	$(MAKE) CONFIG=cfar_eco2 eco2
+endif
+
 # The hand-off database names nets apart from instances, so that its netlist can be read.
 handoff: eco_hold
 	$(call stage,handoff,$(BUILD)/eco_hold.odb flow/handoff.tcl flow/extract.tcl,$(BUILD)/handoff.odb, \
@@ -167,7 +200,7 @@ clean-flow:
 
 SIGNOFF_CORES ?= 6
 
-function: $(if $(filter cfar_eco1,$(CONFIG)),eco1-sources)
+function: $(if $(filter cfar_eco1,$(CONFIG)),eco1-sources) $(if $(filter cfar_eco2,$(CONFIG)),eco2-sources)
 	signoff run signoff/$(CONFIG).toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) \
 	  --out build/ci/function_$(CONFIG)
 
@@ -181,6 +214,9 @@ model-test:
 ifeq ($(CONFIG),cfar_eco1)
 reset-x: eco1-sources
 	$(ECO1)/src/tests/reset_x/run.sh $(ECO1)/src/rtl
+else ifeq ($(CONFIG),cfar_eco2)
+reset-x: eco2-sources
+	$(ECO2)/src/tests/reset_x/run.sh $(ECO2)/src/rtl
 else
 reset-x:
 	tests/reset_x/run.sh
@@ -244,7 +280,7 @@ views: handoff gds
 
 # The ECO keeps release 1.1's register cloning and floorplan, so those are judged on the 1.1 build, and its chain
 # table is traced from its own database.
-ifeq ($(CONFIG),cfar_eco1)
+ifneq ($(filter cfar_eco1 cfar_eco2,$(CONFIG)),)
 FANOUT_DATABASES := build/cfar/cloned.odb $(BUILD)/handoff.odb
 CHAIN_TABLE := $(BUILD)/scan_chains.tsv
 else
@@ -264,8 +300,14 @@ metrics: handoff
 	openroad -python -no_init -exit tests/metrics/check_metrics.py build/cfar/scan_swap.odb --floorplan
 	openroad -python -no_init -exit tests/metrics/check_metrics.py $(BUILD)/handoff.odb
 
+# Release 1.3 uses its patched stage table, which puts the spare flop that it uses into the hclk register stage.
+ifeq ($(CONFIG),cfar_eco2)
+stage-slack: handoff eco2-sources
+	CFAR_DATABASE=$(BUILD)/handoff.odb CFAR_SPEF=$(BUILD)/handoff.spef $(OPENROAD) $(ECO2_SOURCES)/tests/stage_slack/stage_slack.tcl
+else
 stage-slack: handoff
 	CFAR_DATABASE=$(BUILD)/handoff.odb CFAR_SPEF=$(BUILD)/handoff.spef $(OPENROAD) tests/stage_slack/stage_slack.tcl
+endif
 
 # The hand-off SDC of each mode, read in a fresh sta session a corner with the hand-off netlist and SPEF, against
 # the sign-off run's worst slack
@@ -324,12 +366,12 @@ OWN_CHECKS := check-fanout scan-shift metrics stage-slack reset-x readback flat-
 .PHONY: signoff-config
 signoff:
 	failed=0; \
-	for config in cfar cfar_eco1; do \
+	for config in cfar cfar_eco1 cfar_eco2; do \
 	  $(MAKE) CONFIG=$$config signoff-config || failed=1; \
 	done; \
 	test $$failed = 0 || { echo "make signoff: FAIL"; exit 1; }
 
-signoff-config: gds views $(if $(filter cfar_eco1,$(CONFIG)),eco1-sources)
+signoff-config: gds views $(if $(filter cfar_eco1,$(CONFIG)),eco1-sources) $(if $(filter cfar_eco2,$(CONFIG)),eco2-sources)
 	rm -f $(BUILD)/signoff.failed
 	signoff run signoff/$(CONFIG).toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || touch $(BUILD)/signoff.failed
 	for check in $(OWN_CHECKS); do \
@@ -341,7 +383,7 @@ signoff-config: gds views $(if $(filter cfar_eco1,$(CONFIG)),eco1-sources)
 # INTEGRATION FIGURES
 # These read the hand-off database, its SPEF and the sign-off output as they stand and never start a stage, so they
 # can be run on a database that was built elsewhere. They are not part of make signoff.
-.PHONY: clock-report port-slack
+.PHONY: clock-report port-slack eco2-paths
 
 clock-report:
 	for corner in SS FF; do \
@@ -353,6 +395,15 @@ port-slack:
 	for corner in SS FF; do \
 	  CFAR_DATABASE=$(BUILD)/handoff.odb CFAR_SPEF=$(BUILD)/handoff.spef CFAR_SIGNOFF=$(SIGNOFF_OUT) CFAR_CORNER=$$corner \
 	    $(OPENROAD) tests/ports/port_slack.tcl || exit 1; \
+	done
+
+# Setup and hold of the release 1.3 overrun register's paths and scan hops, in both modes at SS and FF
+eco2-paths:
+	for mode in func shift; do \
+	  for corner in SS FF; do \
+	    CFAR_DATABASE=build/cfar_eco2/handoff.odb CFAR_SPEF=build/cfar_eco2/handoff.spef CFAR_CORNER=$$corner \
+	      CFAR_MODE=$$mode CFAR_KIT=build/cfar_eco2/kit $(OPENROAD) tests/sta/eco2_paths.tcl || exit 1; \
+	  done; \
 	done
 
 # ECO 1 SOURCES
@@ -389,3 +440,40 @@ eco1-synth: eco1-sources
 	    WORK_HOME=$(ECO1_ORFS) "DONT_USE_CELLS=$(DONT_USE_CELLS)" $(ECO1_NETLIST) && \
 	  cp $(ECO1_NETLIST) $(ECO1)/synth.v && \
 	  cp $(ECO1_ORFS)/reports/asap7/cfar/base/synth_stat.txt $(ECO1)/synth_stat.txt,$(ECO1))
+
+# ECO 2 SOURCES
+# Release 1.3 builds from a copy with the patches of eco/eco1 and then those of eco/eco2 applied, made afresh each
+# time like the release 1.2 copy. The model and the stage table are copied too, since this ECO patches them, and
+# the stage table's constraints and platform script beside it.
+ECO2 := build/cfar_eco2
+ECO2_SOURCES := $(ECO2)/src
+ECO2_PATCHES := rtl.patch bench.patch model.patch reset_x.patch stage_slack.patch
+ECO2_JSON := designs/cfar_eco2.json
+ECO2_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO2_JSON)"))["files"]))')
+ECO2_ORFS := $(abspath $(ECO2))/orfs
+ECO2_NETLIST := $(ECO2_ORFS)/results/asap7/cfar/base/1_2_yosys.v
+
+.PHONY: eco2-sources eco2-synth
+
+eco2-sources:
+	rm -rf $(ECO2_SOURCES)
+	mkdir -p $(ECO2_SOURCES)/tests
+	cp -r rtl tb sim model constraints $(ECO2_SOURCES)/
+	cp -r tests/reset_x tests/stage_slack $(ECO2_SOURCES)/tests/
+	mkdir -p $(ECO2_SOURCES)/flow
+	cp flow/platform.tcl $(ECO2_SOURCES)/flow/
+	cp eco/eco1/cfar_revision.v $(ECO2_SOURCES)/rtl/
+	for patch in $(addprefix eco/eco1/,$(ECO1_PATCHES)) $(addprefix eco/eco2/,$(ECO2_PATCHES)); do \
+	  test -f $$patch || { echo "eco2-sources: $$patch is missing"; exit 1; }; \
+	done
+	for patch in eco/eco1/*.patch eco/eco2/*.patch; do \
+	  patch -d $(ECO2_SOURCES) -p1 --forward --batch -i $(CURDIR)/$$patch || { echo "eco2-sources: $$patch failed"; exit 1; }; \
+	done
+
+eco2-synth: eco2-sources
+	$(call stage_in,synth,$(ECO2_RTL) flow/config.mk $(CONSTRAINTS),$(ECO2)/synth.v, \
+	  rm -rf $(ECO2_ORFS) && \
+	  $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) DESIGN_JSON=$(abspath $(ECO2_JSON)) \
+	    WORK_HOME=$(ECO2_ORFS) "DONT_USE_CELLS=$(DONT_USE_CELLS)" $(ECO2_NETLIST) && \
+	  cp $(ECO2_NETLIST) $(ECO2)/synth.v && \
+	  cp $(ECO2_ORFS)/reports/asap7/cfar/base/synth_stat.txt $(ECO2)/synth_stat.txt,$(ECO2))

@@ -190,6 +190,81 @@ Four faults were found and fixed in the plan before the ECO was written.
      - The ECO record's count of 32 tie cells, 16 with open outputs. The frozen check of the next
        metal-only ECO is not run yet.
 
+Release 1.3 review
+------------------
+
+The plan for release 1.3 (DONE_OVERRUN and revision 1.3, by a metal-only ECO on the spare cells of the
+release 1.2 database) was read against the requirements and the released 1.2 design. Five faults were
+found and fixed in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 14
+     - One release run builds and signs off three configurations. The release 1.1 sign-off beside the
+       1.2 ECO's detailed route (26.3 GB) does not fit a 48 GB machine, as when the kernel killed a
+       router in the 1.2 development build. Run one after another, the three take about 7 h, and the
+       route stage alone differed by 32 minutes between the 1.1 and 1.2 runs.
+     - high
+     - One chain of about 5.3 h with a held-net ECO 2 route. The ECO copies are synthesized beside the
+       1.1 build, and the earlier configurations' sign-off runs beside later stages, scheduled by
+       measured memory as well as cores, with nothing large beside a detailed route. The release run
+       starts at the start of a session.
+     - The release 1.3 run record (runs/release_1_3.rst) with stage times, what ran side by side and the
+       memory peak. Not run yet.
+   * - 15
+     - The 1.2 incremental route moved 301 nets that the ECO did not touch (97 of them clock nets) and
+       cost 0.96 ps of setup at SS and 0.70 ps of hold at FF. Release 1.2 has +12.6 ps of setup against
+       the ECO's +12 ps and +6.52 ps of FF hold against +6 ps, and a metal-only ECO cannot win slack
+       back by sizing, a Vt swap or a new buffer.
+     - high
+     - Held-net route only. Every net that the ECO does not change keeps its wiring, clock nets
+       included, and the hclk leaf only gains a branch to the new clock pin. Failures of that route are
+       mended at their cause, with no fallback to the incremental route. The check-only hold stage fails
+       on setup at SS func under +12 ps as well as on FF hold under +6 ps.
+     - The ECO record's count of untouched nets moved (aim 0) and the check-only hold stage on the ECO
+       database, then sign-off setup and hold on ``cfar_eco2`` (runs/eco2.rst). Not run yet.
+   * - 16
+     - The 1.2 bench and the four-state reset simulation expect IDENT 0xCFA0_0102, and the reset
+       simulation names the ``cfar_eco1`` configuration. The stage-slack check leaves out only flops
+       whose clock a TIELO drives, so the used spare flop, which keeps its spare name and now has an
+       hclk clock, matches no stage and fails the check.
+     - medium
+     - Bench and reset-simulation patches in eco/eco2 with the 1.3 value, and the overrun checks inside
+       an existing bench run. The stage table names the used spare flop in the hclk register stage.
+     - The bench, the four-state reset simulation and the stage-slack check on ``cfar_eco2``. Not run
+       yet.
+   * - 17
+     - In release 1.2 the sign-off command's cells_added left out exactly the 16 revision ties with no
+       connected pin. Moving minor bit 0 gives pair 0's TIEHI its first connection and leaves its TIELO
+       open, so goals of 0 on cells_added and cells_removed could read 1 and 1 with no cell changed.
+     - medium
+     - base_layers in ``[frozen]`` shows that no cell or fill changed. cells_moved and cells_resized
+       stay goals of 0, and cells_added and cells_removed are recorded, with the reason if they read 1.
+     - An early ``signoff run --only frozen,goals`` on a database with only the tie move, and the frozen
+       check on ``cfar_eco2`` (runs/eco2.rst). Neither run yet.
+   * - 18
+     - A handler reads STATUS, clears MAP_DONE and then reads HIT_COUNT. A map done at or just after the
+       clear sets no DONE_OVERRUN, the handler reads the new map's count as the old one's, and the old
+       count is lost with no sign.
+     - medium
+     - The interface gives the handler order (read HIT_COUNT, then clear MAP_DONE) and says that the flag
+       covers only that order. The bench's poller follows it.
+     - The bench's overrun checks inside an existing run, with the W1C of bit 2 swept over the cycles
+       around a map done (not written yet). The overrun rules are also cases of the model's self-test
+       (eco/eco2/model.patch).
+
+The review also found sound the overrun's priorities against the other STATUS bits, the bus reset
+clearing the bit and the core reset keeping it, an ungated hclk leaf for the register, the read term
+gated by the read phase, one tie move on V1 and M2 for minor revision 3, the logic fitting in two spare
+groups, equivalence against the resynthesized copy with scan held off, and the retraced chain table.
+
 Bench runs
 ----------
 

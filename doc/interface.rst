@@ -97,6 +97,7 @@ offset  register     bits     field           access  reset
                      [2]      MAP_DONE        W1C     0
                      [3]      FRAME_ERROR     W1C     0
                      [4]      CONFIG_ERROR    W1C     0
+                     [5]      DONE_OVERRUN    W1C     0
 0x08    WINDOW       [7:0]    OUTER_ROWS      RW      3
                      [15:8]   GUARD_ROWS      RW      1
                      [23:16]  OUTER_BINS      RW      8
@@ -104,7 +105,7 @@ offset  register     bits     field           access  reset
 0x0C    SCALE        [15:0]   SCALE           RW      0
 0x10    MAP_ROWS     [9:0]    MAP_ROWS        RW      512
 0x14    HIT_COUNT    [19:0]   HIT_COUNT       RO      0
-0x18    IDENT        [7:0]    MINOR           RO      2 (fixed)
+0x18    IDENT        [7:0]    MINOR           RO      3 (fixed)
                      [15:8]   MAJOR           RO      1 (fixed)
                      [31:16]  DESIGN_CODE     RO      0xCFA0 (fixed)
 ======  ===========  =======  ==============  ======  ==================================================
@@ -120,8 +121,32 @@ or not, and read back as written. They reach the core only through START.
   waiting in the core.
 - MAP_DONE is set when a map's last mask beat has left, and HIT_COUNT takes that map's hit count at the
   same edge. FRAME_ERROR is set by any framing error. CONFIG_ERROR is set by an invalid START.
-- IDENT gives the release in MAJOR and MINOR, so release 1.2 reads 0xCFA00102. Writes to it are
-  ignored. Releases 1.0 and 1.1 have no IDENT and read 0 at 0x18.
+- DONE_OVERRUN is set at the edge where a map done sets MAP_DONE while MAP_DONE is already 1, unless a
+  W1C write of bit 2 falls on that same edge. HIT_COUNT then takes the new count over one whose
+  MAP_DONE software has not cleared. A W1C write of bit 5 clears DONE_OVERRUN, and an overrun at the
+  same edge wins. Like the other sticky bits it is reset to 0 by the bus reset and kept through the
+  core reset. It is a flag, not a count, so further overruns leave it at 1. Releases 1.0 to 1.2 read 0
+  in bit 5 and ignore a write to it.
+- IDENT gives the release in MAJOR and MINOR, so release 1.3 reads 0xCFA00103 and release 1.2 read
+  0xCFA00102. Writes to it are ignored. Releases 1.0 and 1.1 have no IDENT and read 0 at 0x18.
+
+Map done handling
+~~~~~~~~~~~~~~~~~
+
+With 144 maps in a 20 ms slot a full map ends about every 131 us. Software that polls MAP_DONE late can
+miss a map done, and before release 1.3 the lost count left no sign. DONE_OVERRUN shows the loss,
+provided that the handler keeps this order:
+
+1. Read STATUS.
+2. If MAP_DONE is 1, read HIT_COUNT, and then clear MAP_DONE with a STATUS write of bit 2 alone.
+3. If DONE_OVERRUN is 1, at least one count has been lost since it was last cleared. Clear it with a
+   STATUS write of bit 5 alone.
+
+With this order every map done that overwrites an unread count, or whose MAP_DONE the handler clears
+unread, sets DONE_OVERRUN. A map done at the edge of the clear keeps MAP_DONE at 1 and sets no overrun,
+and its count is read in the next pass. A handler that clears MAP_DONE before it reads HIT_COUNT is not
+covered. A map done just after its clear finds MAP_DONE at 0 and sets no overrun, the handler reads the
+new map's count as the old one's, and the old count is lost without a sign.
 
 Wait states
 ~~~~~~~~~~~
@@ -199,6 +224,12 @@ listed here with its outcome.
        the reset has ended but before ``bus_reset`` ends is delivered once the bus reset ends.
    * - W1C write to STATUS at the edge where an event sets the same bit
      - The event wins and the bit stays 1. Other bits are cleared as written.
+   * - Map done with MAP_DONE at 1, at the edge of a W1C write of bit 2
+     - MAP_DONE stays 1 for the new map, HIT_COUNT takes the new count and DONE_OVERRUN is not set.
+   * - Map done with MAP_DONE at 1, at the edge of a W1C write of bit 5 without bit 2
+     - The overrun wins and DONE_OVERRUN stays 1.
+   * - Map done with MAP_DONE at 1, at the edge of a W1C write of bits 2 and 5
+     - No overrun, so DONE_OVERRUN is cleared. MAP_DONE stays 1 and HIT_COUNT takes the new count.
    * - Map done and frame error reach STATUS at the same edge
      - Both bits are set.
    * - A frame error while the previous frame error's handshake is still busy
@@ -206,7 +237,8 @@ listed here with its outcome.
        again only if software cleared it in between.
    * - Read of STATUS or HIT_COUNT at the edge where an event changes it
      - The order is free. The read returns the old or the new value, and the next read returns the new
-       value. MAP_DONE and HIT_COUNT always change at the same edge.
+       value. MAP_DONE and HIT_COUNT always change at the same edge, and so does DONE_OVERRUN when the
+       map done is an overrun.
    * - Map's last beat with a STOP waiting, and a map start in the next cycle
      - ``s_axis_tready`` is low from the cycle after the last beat, so the map start is not transferred
        and stays on the bus.
@@ -226,5 +258,11 @@ listed here with its outcome.
        done are not affected.
    * - Core reset during a map
      - Mask beats in flight are lost, no event is raised, and no tlast is sent.
+   * - Core reset with DONE_OVERRUN or MAP_DONE at 1
+     - Both are kept, with HIT_COUNT. The first map done after the reset with MAP_DONE still at 1 sets
+       DONE_OVERRUN.
    * - Bus reset during a map
      - The map continues and its mask beats leave. Its map done is lost if it falls in the reset.
+   * - Bus reset with DONE_OVERRUN at 1
+     - DONE_OVERRUN reads 0 from the reset on. The first map done delivered after the reset finds
+       MAP_DONE at 0 and sets no overrun.

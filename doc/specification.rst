@@ -260,6 +260,14 @@ PENDING is high while the crossing is busy or the core holds a command that it h
 is the core's armed flag. Both are levels synchronized into hclk, so they follow the core two or three
 hclk cycles late.
 
+MAP_DONE, FRAME_ERROR, CONFIG_ERROR and, from release 1.3, DONE_OVERRUN (bit 5) are sticky bits that
+software clears by a W1C write, and an event at the same edge wins over the clear. DONE_OVERRUN tells
+software that a map's hit count was overwritten before it cleared MAP_DONE. With maps ending about
+every 131 us at 144 maps a slot, a late poll could otherwise lose a count without a sign. The bit is
+reset by the bus reset only and kept through the core reset. Releases 1.0 to 1.2 read 0 in bit 5 and
+ignore the write. The interface gives the handler order that the bit covers (read HIT_COUNT, then
+clear MAP_DONE).
+
 Events
 ------
 
@@ -267,7 +275,9 @@ The core reports two events to hclk, each through its own four-phase handshake w
 flag in clk_core:
 
 - Map done, raised with the output of the tlast beat, carries the map's 20-bit hit count, held beside
-  its flag until acknowledged. hclk sets STATUS.MAP_DONE and loads HIT_COUNT at the same edge.
+  its flag until acknowledged. hclk sets STATUS.MAP_DONE and loads HIT_COUNT at the same edge. If
+  MAP_DONE is still 1 at that edge and no W1C write of bit 2 falls on it, the new count replaces one
+  that software has not taken, and hclk also sets STATUS.DONE_OVERRUN.
 - Frame error sets STATUS.FRAME_ERROR. A frame error while its flag is still pending is queued and
   sent as one more handshake when the first ends. FRAME_ERROR is sticky, so software sees one error
   unless it cleared the bit in between.
@@ -326,13 +336,14 @@ Identification
 
 IDENT at 0x18 (word 6) tells software which release of the block it is talking to. It holds a fixed
 design code (0xCFA0) in bits 31:16, the major revision in bits 15:8 and the minor revision in bits
-7:0. Release 1.2 is revision 1.2, so IDENT reads 0xCFA00102. The register is read-only and ignores
-writes. Releases 1.0 and 1.1 have no IDENT and read 0 at 0x18, as at every offset that they do not
-list.
+7:0. Release 1.3 is revision 1.3, so IDENT reads 0xCFA00103, and release 1.2 read 0xCFA00102. The
+register is read-only and ignores writes. Releases 1.0 and 1.1 have no IDENT and read 0 at 0x18, as at
+every offset that they do not list.
 
 Each revision bit is driven by its own pair of tie cells (TIEHIx1_ASAP7_75t_R and
 TIELOx1_ASAP7_75t_R) placed side by side, and the bit net is joined to one of the two. A later
 release can therefore change the revision on V1 and M2 alone, because the tie outputs are M1 pins.
+Release 1.3 moves minor bit 0 from its TIELO to its TIEHI in this way.
 
 Resets
 ------
@@ -538,3 +549,7 @@ hit count and the ``m_axis_tdata`` word. Its stream function adds the completion
 and the framing rules for an armed core with one set. ``python3 model/cfar_model.py --self-test``
 compares the corner sums with direct sums on small random maps and on full-scale maps at the largest
 windows (Ro 4, Co 24), checks the 2^25 bound and prints MODEL PASS or MODEL FAIL.
+
+Release 1.3 patches the model in its copy of the sources, like the RTL (eco/eco2/model.patch). The
+patch adds a status function that gives MAP_DONE, DONE_OVERRUN and HIT_COUNT at each hclk edge from
+captured map dones, STATUS writes and resets, and self-test cases for the overrun rules.

@@ -32,6 +32,11 @@ def read_def(path):
     return cells, nets
 
 
+def paths(routing):
+    # A net that keeps every path of its old wiring and gains pins has been given a branch.
+    return [path.strip() for path in re.split(r"(?:^|\s)(?:NEW|ROUTED|FIXED|COVER|NOSHIELD)\s", routing) if path.strip()]
+
+
 def main(before_path, after_path, report_path):
     before_cells, before_nets = read_def(before_path)
     after_cells, after_nets = read_def(after_path)
@@ -72,7 +77,9 @@ def main(before_path, after_path, report_path):
             note("net new", name)
             continue
         old_pins, old_routing = before_nets[name]
-        if old_pins != pins:
+        if old_pins != pins and old_routing and set(paths(old_routing)) <= set(paths(routing)):
+            note("net branched", name)
+        elif old_pins != pins:
             note("net reconnected", name)
         elif old_routing != routing:
             note("net rerouted", name)

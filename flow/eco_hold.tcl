@@ -10,6 +10,13 @@ set hold_margin 6.0
 # slack than this on its output or inputs is left alone and reported.
 set setup_reserve 40.0
 set max_rounds 3
+# A metal-only ECO may not swap cells, so with CFAR_HOLD_CHECK_ONLY=1 the stage only times the database and stops on
+# an endpoint under the hold margin or on setup at SS in functional mode under the floor below.
+set check_only [expr {[info exists ::env(CFAR_HOLD_CHECK_ONLY)] && $::env(CFAR_HOLD_CHECK_ONLY) eq "1"}]
+set setup_floor 12.0
+if {$check_only} {
+  set max_rounds 0
+}
 # Flavours from the fastest to the slowest. They share footprint and pins, so a swap needs no placement or routing.
 set flavours {SL L R}
 
@@ -94,6 +101,12 @@ for {set round 0} {1} {incr round} {
   set worst_hold [worst_hold $worst]
   puts [format "ECO HOLD round %d worst hold %.2f ps, %d endpoints under %.1f ps" $round $worst_hold \
     [dict size $endpoints] $hold_margin]
+  if {$check_only} {
+    set setup [dict get $worst func SS max]
+    if {$setup < $setup_floor} {
+      error [format "ECO HOLD check: setup at SS in functional mode %.2f ps, under %.1f ps" $setup $setup_floor]
+    }
+  }
   if {[dict size $endpoints] == 0} break
   if {$round == $max_rounds} {
     puts "ECO HOLD stopped after $max_rounds rounds"

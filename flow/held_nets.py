@@ -48,6 +48,30 @@ def read_names(path):
     return names
 
 
+def branch_name(name):
+    return name + "__branch"
+
+
+def read_branches(path):
+    # Net -> pins that take its branch: the new pins and one old pin that the branch starts from
+    branches = {}
+    with open(path, encoding="latin-1") as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split()
+            if not fields:
+                continue
+            if len(fields) != 3:
+                raise HeldError("%s:%d: want net, instance and pin" % (path, number))
+            pins = branches.setdefault(fields[0], [])
+            if tuple(fields[1:]) in pins:
+                raise HeldError("%s:%d: pin listed twice" % (path, number))
+            pins.append(tuple(fields[1:]))
+    for name, pins in branches.items():
+        if len(pins) < 2:
+            raise HeldError("%s: net %s needs an old pin and a new one for its branch" % (path, name))
+    return branches
+
+
 # LEF
 
 class Technology:
@@ -621,6 +645,14 @@ def hold(arguments):
     if missing:
         raise HeldError("nets not in the NETS section of %s: %s" % (arguments.def_file, " ".join(missing[:10])))
     chosen = set(chosen)
+    branches = read_branches(arguments.branch) if arguments.branch else {}
+    if set(branches) & chosen:
+        raise HeldError("nets both routed again and branched: %s" % " ".join(sorted(set(branches) & chosen)[:10]))
+    for name in branches:
+        if name not in nets:
+            raise HeldError("branched net %s is not in the NETS section of %s" % (name, arguments.def_file))
+        if branch_name(name) in nets:
+            raise HeldError("%s: a net is named %s" % (arguments.def_file, branch_name(name)))
     special = {statement.name for statement in definition.statements("SPECIALNETS")}
 
     held = []
@@ -629,7 +661,23 @@ def hold(arguments):
     stripped = 0
     for statement in statements:
         net = Net(statement, "%s:%d" % (definition.path, statement.first + 1))
-        if net.name in chosen:
+        if net.name in branches:
+            # The branch pins join a net of their own in the scratch DEF, and the rest is held with its wiring.
+            if not net.paths:
+                raise HeldError("%s: branched net %s has no wiring" % (net.where, net.name))
+            moved = branches[net.name]
+            missing = [pin for pin in moved if pin not in net.pins]
+            if missing:
+                raise HeldError("%s: net %s has no pin %s" % (net.where, net.name, " ".join(missing[0])))
+            if net.rule is not None:
+                raise HeldError("%s: branched net %s has rule %s, which is not supported" % (net.where, net.name, net.rule))
+            shapes = Shapes(net, technology, rules, vias)
+            net.pins = [pin for pin in net.pins if pin not in moved]
+            held.append(shapes.special_text(net))
+            options = "".join(" + %s %s" % option for option in net.options)
+            regular.append("    - %s %s%s ;\n" % (branch_name(net.name), " ".join("( %s )" % " ".join(pin) for pin in moved),
+                                                 options))
+        elif net.name in chosen:
             stripped += bool(net.paths)
             options = "".join(" + %s %s" % option for option in net.options)
             regular.append("    - %s %s%s ;\n" % (net.name, net.connection_text(), options))
@@ -675,9 +723,10 @@ def hold(arguments):
     output += lines[nets_end:]
     with open(arguments.output, "w", encoding="latin-1", newline="") as handle:
         handle.writelines(output)
-    print("HELD %d nets held as special wiring, %d routed again (%d had wiring, taken off), %d kept without wiring, "
-          "%d keep-out shapes" % (len(held) - bool(keepout), len(chosen), stripped, len(regular) - len(chosen),
-                                  len(keepout)))
+    print("HELD %d nets held as special wiring, %d routed again (%d had wiring, taken off), %d branched, "
+          "%d kept without wiring, %d keep-out shapes" % (len(held) - bool(keepout), len(chosen), stripped,
+                                                         len(branches), len(regular) - len(chosen) - len(branches),
+                                                         len(keepout)))
 
 
 # SPLICE
@@ -756,6 +805,41 @@ def splice(arguments):
             header = patched.lines[old.first:old_start]
         replacements[old.first] = (old.last, header + routed.lines[new_start:new.last + 1])
 
+    # A branched net keeps its own wiring and takes its branch net's wiring after it.
+    branches = read_branches(arguments.branch) if arguments.branch else {}
+    for name, pins in branches.items():
+        branch = branch_name(name)
+        if name in chosen:
+            raise HeldError("net %s is both routed again and branched" % name)
+        if name not in patched_nets or branch not in routed_nets:
+            raise HeldError("net %s or its branch %s is missing from the DEF files" % (name, branch))
+        old = patched_nets[name]
+        new = routed_nets[branch]
+        old_net = Net(old, "%s:%d" % (patched.path, old.first + 1))
+        new_net = Net(new, "%s:%d" % (routed.path, new.first + 1))
+        if sorted(new_net.pins) != sorted(pins) or any(pin not in old_net.pins for pin in pins):
+            raise HeldError("branch %s has other connections in %s" % (branch, routed.path))
+        if not new_net.paths or not old_net.paths:
+            raise HeldError("net %s or its branch has no wiring" % name)
+        new_start = wiring_start(routed, new)
+        old_start = wiring_start(patched, old)
+        if new_start is None or old_start is None:
+            raise HeldError("wiring of %s or %s does not start a line" % (name, branch))
+        tail = Net(Statement(0, 0, [name] + tokens_of("".join(patched.lines[old_start:old.last + 1]), name)[:-1]),
+                   patched.path)
+        if tail.options:
+            raise HeldError("%s: net %s has options after its wiring" % (patched.path, name))
+        body = patched.lines[old.first:old.last + 1]
+        match = re.fullmatch(r"(.*\S) +;(\r?\n)", body[-1], re.S)
+        if match is None:
+            raise HeldError("%s:%d: net %s does not end in ' ;'" % (patched.path, old.last + 1, name))
+        body = body[:-1] + [match.group(1) + match.group(2)]
+        added = routed.lines[new_start:new.last + 1]
+        first = re.sub(r"\+ (ROUTED|FIXED|COVER|NOSHIELD) ", "NEW ", added[0], count=1)
+        if first == added[0] or not first.lstrip().startswith("NEW "):
+            raise HeldError("%s:%d: branch %s does not start with a wiring type" % (routed.path, new_start + 1, branch))
+        replacements[old.first] = (old.last, body + [first] + added[1:])
+
     output = []
     index = 0
     while index < len(patched.lines):
@@ -768,7 +852,8 @@ def splice(arguments):
             index += 1
     with open(arguments.output, "w", encoding="latin-1", newline="") as handle:
         handle.writelines(output)
-    print("SPLICE %d nets take their wiring from %s" % (len(replacements), routed.path))
+    print("SPLICE %d nets take their wiring from %s, %d of them as a branch" % (len(replacements), routed.path,
+                                                                              len(branches)))
 
 
 def main():
@@ -776,6 +861,7 @@ def main():
     modes = parser.add_subparsers(dest="mode", required=True)
     hold_parser = modes.add_parser("hold")
     hold_parser.add_argument("--lef", action="append", required=True)
+    hold_parser.add_argument("--branch", help="nets that keep their wiring and gain a branch: net, instance, pin")
     hold_parser.add_argument("def_file")
     hold_parser.add_argument("nets")
     hold_parser.add_argument("output")
@@ -784,6 +870,7 @@ def main():
     splice_parser.add_argument("routed")
     splice_parser.add_argument("nets")
     splice_parser.add_argument("output")
+    splice_parser.add_argument("--branch", help="nets that keep their wiring and gain a branch: net, instance, pin")
     arguments = parser.parse_args()
     try:
         hold(arguments) if arguments.mode == "hold" else splice(arguments)

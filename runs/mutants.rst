@@ -228,22 +228,81 @@ The 1.1 sources in the same CI run gave 28 of 30 and 15 of 20.
 - Mutant 3, bit 15 of the IDENT read term stuck at 0, survives. Bit 15 of 0xCFA0_0102 is 0, so the
   mutant changes no output, but the proof leaves the tie-cell instances out and cannot show it. No
   test can catch it.
-- Mutant 29, ``beat_reach[2]`` stuck at 0 in the bank ring's ``next_cell``, was set aside in 1.1 by
-  its proof (0.01 s). In the 1.2 runs it counts as a survivor. An earlier version of this record put
-  that down to the proof's time limit under machine load; the proof logs say otherwise. In all three
-  runs of ``cfar_eco1`` whose logs were read (the development build's two sign-off runs and the release
-  1.2 run, mutants/proofs/proof29.log) sign-off ran a sequential proof (``dprove``) on it, which found
-  no failing output in 7 frames and stopped at its limit of 8 frames after 0.00 to 0.02 s, so the
-  proof is undecided at its frame limit. The 1.1 proof of the same mutant ends in a combinational SAT
-  call instead. Why sign-off chose a different proof for the patched copy was not found. The bank
-  ring is not changed by the ECO, and no bench run catches the mutant in either release, so it needs
-  a better test (not written). This is the draw's second survivor more than in 1.1, and it leaves no
-  margin on the bar of 26.
+- Mutant 29, ``beat_reach[2]`` stuck at 0 in the bank ring's ``next_cell``, survives. It changes no
+  output in func mode (*Mutant 29* below). Sign-off set it aside by rule in 1.1, and on the patched
+  copy the same analysis gives no verdict, so here it counts. This is the draw's second survivor more
+  than in 1.1, and it leaves no margin on the bar of 26.
 - Survivors 10, 25, 90, 96, 99, 101 and 106 are those of 1.1, argued above.
 
 The IDENT checks were seen to fail on a copy whose IDENT reads 0xCFA0_0101 (every run that reads
 IDENT) and on the 1.1 RTL (``narrow reads of IDENT give 00000000``), and on three scratch edits of the
 decode and read gating.
+
+Mutant 29
+~~~~~~~~~
+
+The mutant clears ``role_cell[2] & beat_reach[2]`` in ``next_cell`` (rtl/cfar_bank_ring.v, line 214).
+``role_cell[2]`` is set only in the cycle after ``cfg_outer_rows`` held 2. With ``scan_en`` at 0,
+OUTER_ROWS reaches ``cfg_outer_rows`` only through a START that the settings check accepts. The held
+command settings load only at a START taken with ``settings_valid``, which needs OUTER_ROWS of 3 or 4
+on the full 8-bit field, the core copies them when it captures the command, and both registers are 3
+after their resets. ``role_cell[2]`` is therefore 0 from the first clk_core edge after the resets, the
+term is 0 with or without the mutant, and the mutant changes no output in func mode.
+
+It can change an output only while ``scan_en`` is high. The test enable opens the clock gates of
+WINDOW, of the held command settings and of the settings in use (the specification's *Clock gating*),
+so the held settings then load WINDOW at every hclk edge and an OUTER_ROWS of 2 can reach the core
+behind a START that was checked with another value. With ``cfg_outer_rows`` at 2, a map of 5 rows or
+more would read a zero cell row for every tested row. A bench run that catches the mutant would have
+to hold ``scan_en`` high in func mode and leave OUTER_ROWS 2 in the held settings when the core
+captures the START. The specification holds ``scan_en`` at 0 in func mode (*Clocks, modes and scan*),
+``[[inserted]]`` holds it at 0 for sign-off, and in the netlist the same pin selects the scan path, so
+gatesim would fail such a run. No test is written, and the argument above stands in place of one.
+
+The 1.1 logs do not show that the mutant changes no output. Sign-off first gives every mutant a
+combinational screen. It builds a miter of the design with and without the mutant over every output,
+every input pin of the cut-out instances (the ten macros and the clock gates) and every register
+clock, and solves it for one step from any state of the registers that it could not match. For 29 the
+screen found a difference, as it does for every mutant that the bench catches. The bench runs then
+passed, and the mutant was set aside without proof under the rule for a change that shows only when a
+clock gate's test pin rises (``signoff help function``, *mutants*). A model check that follows the
+mutant's difference through the design proved that it reaches no output with ``scan_en`` held at 0 and
+the macros taken as RAMs. The same check without those assumptions stopped at its processor limit
+with no verdict. From the release 1.1 ``--release`` run (mutants/proofs in its out folder
+build/signoff/release)::
+
+    proof29.log          ======== ABC command line "read_blif proof29.blif; strash; miter proof.aig;
+                         scleanup; &get; &lcorr; &scl; &put; orpos; comb; cone -O 0; dsat -C 1000"
+                         SATISFIABLE    Time =     0.01 sec
+    spread29.log         Property proved.  Time =     0.01 sec
+    spread29_strict.log  6 : 0 91 526 309 31 25 449    271   379     13.39 sec   (last line)
+
+The console log of the release 1.1 sign-off run at 5d793c1 gives the check's note::
+
+    note: all: set aside by rule, without proof, and redrawn: 29. Each changes only a RAM's idle pins,
+    unused reads or order of words, or scan mode
+
+Sign-off does not pick the proof by the mutated file. The sequential proof (``dprove``) runs only for
+a survivor of the bench runs that the set-aside analysis leaves without a verdict, and it writes the
+same proof29.log as the screen. The installed tool's mutants check gives this order, and so do the log
+times (on the 1.1 sources in the release 1.2 run, proof29.log at 07:31, then spread29.log at 07:37).
+In 1.1 the analysis closed, so the log kept the screen. On the patched copy the analysis stopped at
+its processor limit of 16 s with no verdict, and the sequential proof then reached its frame limit.
+From the release 1.2 run (build/signoff/cfar_eco1/mutants/proofs)::
+
+    spread29.log         6 : 0 155 55 13 25 15 638    6   462     12.07 sec   (last line)
+    proof29.log          ======== ABC command line "read_blif proof29.blif; strash; miter proof.aig;
+                         scleanup; &get; &lcorr; &scl; &scorr; &put; dprove -r -m -j -F 2 -V 0 -A 8 -E 500"
+                         No output failed in 7 frames.  Time =     0.00 sec
+                         Reached limit on the number of timeframes (8).
+
+Why the analysis closes on the 1.1 sources and not on the patched copy was not found. The ECO changes
+neither the bank ring nor the path from WINDOW to ``cfg_outer_rows``. The logs were read for every
+kept run on the 1.1 sources (seven, among them the release 1.1 ``--release`` run and both ``cfar``
+runs of release 1.2), which all end as above, and for every kept run on the patched copy (six, among
+them both ``cfar_eco1`` runs of release 1.2), which all end as above too. The out folder
+of the release 1.1 sign-off run at 5d793c1 is no longer kept, so only its console log was read. No
+proof was run again for this record.
 
 Not run
 -------

@@ -8,8 +8,8 @@ command and every own check on it, then applied the ECO's patches to a copy, syn
 ECO stage, the hold ECO stage and the hand-off stage on the 1.1 database (configuration
 ``cfar_eco1``), and ran the sign-off command and every own check on that. Nothing was stopped,
 restarted or fast-forwarded. The clone stood beside the project's checkout, so the lock check could
-run in it. Beside it ran only the two ``--release`` runs below, one CI run on cores 8 to 14 (about
-04:16 to 04:31, from synthesis into the first minutes of routing) and small one-core scripts that read
+run in it. Beside it ran only the two ``--release`` runs below, one CI run on cores 8 to 14 (04:10 to
+04:25, from the floorplan into the clock tree) and small one-core scripts that read
 finished files.
 
 =========================================  ========
@@ -31,7 +31,7 @@ sign-off command, ``cfar_eco1``            1,771 s
 own checks, ``cfar_eco1``                  about 21 minutes
 =========================================  ========
 
-The route stage took 8,721 s against 6,805 s in the release 1.1 run; why was not looked into. Its
+The route stage took 8,721 s against 6,805 s in the release 1.1 run (*Route stage time* below). Its
 output is the same: the placed, final, hold-ECO and hand-off DEF of ``cfar`` equal
 those of the development build of release 1.2 (and so those of release 1.1) byte for byte.
 The ECO stage, the hold ECO stage and the hand-off stage of ``cfar_eco1`` gave eco1.def,
@@ -49,6 +49,92 @@ The record check is not applicable under ``--record``, which writes runs/signoff
 equals that of the release 1.1 run (``cfar``) and of the development build's run (``cfar_eco1``).
 The lock check passed in both runs (the clone stood beside the locked limits), which it could not in
 the clones of the release 1.0 and 1.1 runs.
+
+Route stage time
+----------------
+
+The route stage of ``cfar`` took 8,721 s here and 6,805 s in the release 1.1 run. The two stage logs
+(build/cfar/logs/route.log of each build) hold the same 2,762 lines apart from times and memory
+figures, with the same violation count after every router iteration, the same ECO (222 cells, 1,124
+nets routed again) and the same fill. Both sessions ran 8 threads (``Using 8 thread(s)``, set by
+NUM_CORES). The CPU set is printed in neither log, and both records give ``BACKEND_CPUS=0-7``.
+
+The rows marked (files) come from the modification times of the stage's reports and outputs, less the
+router's steps in the same interval. The other rows are the router's own elapsed times.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - release 1.1
+     - release 1.2
+   * - pin access before global routing
+     - 155 s
+     - 200 s
+   * - global routing
+     - 71 s
+     - 84 s
+   * - repair on global routes, incremental global routing, antennas (files)
+     - 328 s
+     - 313 s
+   * - pin access and track assignment
+     - 196 s
+     - 206 s
+   * - detailed route, iterations 0 to 4
+     - 1,092, 1,164, 830, 488, 173 s
+     - 1,357, 1,307, 1,000, 616, 202 s
+   * - detailed route in all (processor time)
+     - 3,756 s (27,988 s)
+     - 4,490 s (33,322 s)
+   * - extraction, timing and repair of the ECO (files)
+     - 209 s
+     - 259 s
+   * - ECO pin access and track assignment
+     - 201 s
+     - 286 s
+   * - ECO detailed route, iterations 0 to 3
+     - 784, 724, 162, 91 s
+     - 1,174, 1,127, 261, 143 s
+   * - ECO detailed route in all (processor time)
+     - 1,764 s (13,013 s)
+     - 2,708 s (19,573 s)
+   * - fill, final extraction and reports (files)
+     - 125 s
+     - 175 s
+   * - route stage
+     - 6,805 s
+     - 8,721 s
+
+Of the 1,916 s, the first detailed route took 734 s more and the ECO's detailed route 944 s more.
+Pin access and track assignment took 140 s more, global routing 13 s and extraction, timing and fill
+100 s, while the repair on global routes took 15 s less. The router kept its threads about equally
+busy in both runs (7.45 and 7.42 processor seconds per second in the first detailed route, 7.38 and
+7.23 in the ECO's), and its processor time rose with its elapsed time, by 19% and 50%. The threads were
+therefore not waiting for cores, and each needed more processor time for the same work::
+
+    1.1  [INFO DRT-0267] cpu time = 07:46:28, elapsed time = 01:02:36, memory = 22084.76 (MB), peak = 25571.88 (MB)
+    1.2  [INFO DRT-0267] cpu time = 09:15:22, elapsed time = 01:14:50, memory = 22524.66 (MB), peak = 25768.47 (MB)
+    1.1  [INFO DRT-0267] cpu time = 03:36:53, elapsed time = 00:29:24, memory = 23659.36 (MB), peak = 26757.74 (MB)
+    1.2  [INFO DRT-0267] cpu time = 05:26:13, elapsed time = 00:45:08, memory = 23886.07 (MB), peak = 26488.48 (MB)
+
+Nothing that the machine records ran beside the route. /var/cache/rel12-mem.log gives the memory in
+use and the three largest processes every 30 s. From 04:26:16 to 06:51:26 these were the route's
+OpenROAD session, the two extraction sessions that the stage starts itself (05:54 and 06:49), the
+machine's process_api and a 4.4 MB shell, so no other process larger than 4.4 MB ran. Memory in use
+peaked at 27,089 MB of 47 GB, and the router's peaks were within about 1% of those of 1.1. The CI run
+began at 04:10:05 and ended at 04:25:12 (``real 15m8.094s`` in its log), 53 s before the route started
+at 04:26:05. The two ``--release`` runs began at 07:41 and 09:27.
+
+The run was slower outside the route too. Synthesis took 153 s against 121 s before the CI run began,
+with nothing beside it in the samples, and after the route the hold ECO took 625 s against 500 s and
+the hand-off, GDS and views 505 s against 417 s, also alone. The logs show where the route's time
+went, in the router's threads, but not why each needed more processor time for the same work. The
+cause lies below the processes that the machine records (for example the speed that the virtual
+machine's processors were given over those hours) and stays unexplained.
+
+What ran beside the release 1.1 route is known only from file times. Between 15:00 and 20:00 on that
+day no file outside the 1.1 clone and its build folder was written, and no memory samples were kept.
+Neither run left a record of the processors' speed or of the host's load.
 
 Own checks
 ----------

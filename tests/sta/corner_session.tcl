@@ -1,4 +1,5 @@
-# Sourced by the clock and port scripts, with CFAR_DATABASE, CFAR_SPEF and CFAR_CORNER (SS or FF) set
+# Sourced by the clock and port scripts, with CFAR_DATABASE, CFAR_SPEF and CFAR_CORNER (SS or FF) set, and
+# CFAR_MODE (func, the default, or shift)
 proc fail {text} {
   puts "FAIL $text"
   exit 1
@@ -13,6 +14,10 @@ set corner $::env(CFAR_CORNER)
 if {$corner ni {SS FF}} {
   fail "CFAR_CORNER is $corner, not SS or FF"
 }
+set mode [expr {[info exists ::env(CFAR_MODE)] ? $::env(CFAR_MODE) : "func"}]
+if {$mode ni {func shift}} {
+  fail "CFAR_MODE is $mode, not func or shift"
+}
 foreach name {CFAR_DATABASE CFAR_SPEF} {
   if {![file readable $::env($name)]} {
     fail "cannot read $::env($name)"
@@ -25,6 +30,13 @@ set root [file normalize [file join [file dirname [info script]] .. ..]]
 
 # LIBRARIES
 # The files of flow/corners.tcl, one corner a session as sign-off times them. The SRAM has one typical view.
+# Shift mode needs the sequential libraries without the clock gate's condition, which CFAR_KIT points to.
+if {$mode eq "shift"} {
+  if {![info exists ::env(CFAR_KIT)] || ![file isdirectory $::env(CFAR_KIT)]} {
+    fail "shift mode needs CFAR_KIT, the folder of the sequential library copies"
+  }
+  set sequential_dir $::env(CFAR_KIT)
+}
 source [file join $root flow corner_liberty.tcl]
 set_thread_count $::env(NUM_CORES)
 
@@ -47,7 +59,7 @@ proc read_parasitics {} {
 }
 read_parasitics
 set ::clock_tree_built 1
-read_sdc [file join $root constraints cfar_func.sdc]
+read_sdc [file join $root constraints cfar_$mode.sdc]
 read_parasitics
 
 # ANNOTATION
