@@ -200,16 +200,26 @@ clean-flow:
 
 SIGNOFF_CORES ?= 6
 
+FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
+
 function: $(if $(filter cfar_eco1,$(CONFIG)),eco1-sources) $(if $(filter cfar_eco2,$(CONFIG)),eco2-sources)
-	signoff run signoff/$(CONFIG).toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) \
+	signoff run signoff/$(CONFIG).toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES) \
 	  --out build/ci/function_$(CONFIG)
 
+# Mutants and coverage run on the first and the last configuration only, to keep CI within its time. Release 1.2
+# gets the lock, design and bench checks.
 function-all:
 	$(MAKE) CONFIG=cfar function
-	$(MAKE) CONFIG=cfar_eco1 function
+	$(MAKE) CONFIG=cfar_eco1 function FUNCTION_CHECKS=lock,design,bench
+	$(MAKE) CONFIG=cfar_eco2 function
 
+ifeq ($(CONFIG),cfar_eco2)
+model-test: eco2-sources
+	$(PYTHON) $(ECO2_SOURCES)/model/cfar_model.py --self-test
+else
 model-test:
 	$(PYTHON) model/cfar_model.py --self-test
+endif
 
 ifeq ($(CONFIG),cfar_eco1)
 reset-x: eco1-sources
@@ -231,12 +241,13 @@ early: place
 picture: place
 	openroad -python -no_init -exit flow/picture.py $(BUILD)/placed.odb runs/placed.png
 
-# The sign-off function checks of both configurations, one after the other, and the flow run side by side: 6 and
-# 8 threads on 15 cores.
+# The sign-off function checks of the three configurations, one after the other, and the flow run side by side: 6
+# and 8 threads on 15 cores.
 ci:
 	$(MAKE) -j 2 function-all flow-checks
 	$(MAKE) model-test reset-x
 	$(MAKE) CONFIG=cfar_eco1 reset-x
+	$(MAKE) CONFIG=cfar_eco2 model-test reset-x
 
 .PHONY: flow-checks
 flow-checks: place
@@ -357,19 +368,22 @@ flat-timing: views
 	if [ $$failed = 0 ]; then echo "FLAT PASS: no internal hold below zero in the flat run"; \
 	else echo "FLAT FAIL: see the lines above and $(LOGS)/flat_*.log"; exit 1; fi
 
-# Everything from a clean checkout to GDS, then the sign-off command and our own checks, for release 1.1 and then
-# for the ECO on it. Each own check runs even when an earlier one fails, and the target fails if any did.
+# Everything from a clean checkout to GDS, then the sign-off command and our own checks, for release 1.1 and the
+# two ECOs on it. Each own check runs even when an earlier one fails, and the target fails if any did.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-fanout scan-shift metrics stage-slack reset-x readback flat-timing port-slack
 
-.PHONY: signoff-config
+# make signoff runs the three configurations' stages, sign-off runs and own checks side by side as flow/signoff.sh
+# schedules them; its log is build/schedule/schedule.log. make signoff-config does one configuration alone.
+.PHONY: signoff-config signoff-command
 signoff:
-	failed=0; \
-	for config in cfar cfar_eco1 cfar_eco2; do \
-	  $(MAKE) CONFIG=$$config signoff-config || failed=1; \
-	done; \
-	test $$failed = 0 || { echo "make signoff: FAIL"; exit 1; }
+	SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" BACKEND_CPUS=$(BACKEND_CPUS) SIDE_CPUS=$(SIDE_CPUS) flow/signoff.sh
+
+SIDE_CPUS ?= 8-14
+
+signoff-command: gds views $(if $(filter cfar_eco1,$(CONFIG)),eco1-sources) $(if $(filter cfar_eco2,$(CONFIG)),eco2-sources)
+	signoff run signoff/$(CONFIG).toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 signoff-config: gds views $(if $(filter cfar_eco1,$(CONFIG)),eco1-sources) $(if $(filter cfar_eco2,$(CONFIG)),eco2-sources)
 	rm -f $(BUILD)/signoff.failed
@@ -397,7 +411,8 @@ port-slack:
 	    $(OPENROAD) tests/ports/port_slack.tcl || exit 1; \
 	done
 
-# Setup and hold of the release 1.3 overrun register's paths and scan hops, in both modes at SS and FF
+# Setup and hold of the release 1.3 overrun register's paths and scan hops, in both modes at SS and FF, and the
+# arrivals on the hclk leaf that it joined, in release 1.2 and 1.3
 eco2-paths:
 	for mode in func shift; do \
 	  for corner in SS FF; do \
@@ -405,8 +420,18 @@ eco2-paths:
 	      CFAR_MODE=$$mode CFAR_KIT=build/cfar_eco2/kit $(OPENROAD) tests/sta/eco2_paths.tcl || exit 1; \
 	  done; \
 	done
+	for build in build/cfar_eco1 build/cfar_eco2; do \
+	  for corner in SS FF; do \
+	    CFAR_DATABASE=$$build/handoff.odb CFAR_SPEF=$$build/handoff.spef CFAR_CORNER=$$corner \
+	      CFAR_LEAF=clknet_2_0__leaf_hclk_regs $(OPENROAD) tests/clocks/leaf_skew.tcl || exit 1; \
+	  done; \
+	done
 
 # ECO 1 SOURCES
+# A copy is made afresh in a folder of its own and takes the place of the old one only where they differ, so a run
+# that reads the old copy beside it is not disturbed.
+swap_sources = if diff -r -q $(1) $(1).new > /dev/null 2>&1; then rm -rf $(1).new; else rm -rf $(1) && mv $(1).new $(1); fi
+
 # Release 1.2 builds from a copy of the frozen sources with the patches of eco/eco1 applied. The copy is made
 # afresh each time, so a patch that no longer applies, or a file that it cannot find, stops the target.
 ECO1 := build/cfar_eco1
@@ -420,17 +445,18 @@ ECO1_NETLIST := $(ECO1_ORFS)/results/asap7/cfar/base/1_2_yosys.v
 .PHONY: eco1-sources eco1-synth
 
 eco1-sources:
-	rm -rf $(ECO1_SOURCES)
-	mkdir -p $(ECO1_SOURCES)/tests
-	cp -r rtl tb sim $(ECO1_SOURCES)/
-	cp -r tests/reset_x $(ECO1_SOURCES)/tests/
-	cp eco/eco1/cfar_revision.v $(ECO1_SOURCES)/rtl/
+	rm -rf $(ECO1_SOURCES).new
+	mkdir -p $(ECO1_SOURCES).new/tests
+	cp -r rtl tb sim $(ECO1_SOURCES).new/
+	cp -r tests/reset_x $(ECO1_SOURCES).new/tests/
+	cp eco/eco1/cfar_revision.v $(ECO1_SOURCES).new/rtl/
 	for patch in $(ECO1_PATCHES); do \
 	  test -f eco/eco1/$$patch || { echo "eco1-sources: eco/eco1/$$patch is missing"; exit 1; }; \
 	done
 	for patch in eco/eco1/*.patch; do \
-	  patch -d $(ECO1_SOURCES) -p1 --forward --batch -i $(CURDIR)/$$patch || { echo "eco1-sources: $$patch failed"; exit 1; }; \
+	  patch -d $(ECO1_SOURCES).new -p1 --forward --batch -i $(CURDIR)/$$patch || { echo "eco1-sources: $$patch failed"; exit 1; }; \
 	done
+	$(call swap_sources,$(ECO1_SOURCES))
 
 # The same synthesis as the synth target, on the patched copy and in a work area of its own
 eco1-synth: eco1-sources
@@ -456,19 +482,19 @@ ECO2_NETLIST := $(ECO2_ORFS)/results/asap7/cfar/base/1_2_yosys.v
 .PHONY: eco2-sources eco2-synth
 
 eco2-sources:
-	rm -rf $(ECO2_SOURCES)
-	mkdir -p $(ECO2_SOURCES)/tests
-	cp -r rtl tb sim model constraints $(ECO2_SOURCES)/
-	cp -r tests/reset_x tests/stage_slack $(ECO2_SOURCES)/tests/
-	mkdir -p $(ECO2_SOURCES)/flow
-	cp flow/platform.tcl $(ECO2_SOURCES)/flow/
-	cp eco/eco1/cfar_revision.v $(ECO2_SOURCES)/rtl/
+	rm -rf $(ECO2_SOURCES).new
+	mkdir -p $(ECO2_SOURCES).new/tests $(ECO2_SOURCES).new/flow
+	cp -r rtl tb sim model constraints $(ECO2_SOURCES).new/
+	cp -r tests/reset_x tests/stage_slack $(ECO2_SOURCES).new/tests/
+	cp flow/platform.tcl $(ECO2_SOURCES).new/flow/
+	cp eco/eco1/cfar_revision.v $(ECO2_SOURCES).new/rtl/
 	for patch in $(addprefix eco/eco1/,$(ECO1_PATCHES)) $(addprefix eco/eco2/,$(ECO2_PATCHES)); do \
 	  test -f $$patch || { echo "eco2-sources: $$patch is missing"; exit 1; }; \
 	done
 	for patch in eco/eco1/*.patch eco/eco2/*.patch; do \
-	  patch -d $(ECO2_SOURCES) -p1 --forward --batch -i $(CURDIR)/$$patch || { echo "eco2-sources: $$patch failed"; exit 1; }; \
+	  patch -d $(ECO2_SOURCES).new -p1 --forward --batch -i $(CURDIR)/$$patch || { echo "eco2-sources: $$patch failed"; exit 1; }; \
 	done
+	$(call swap_sources,$(ECO2_SOURCES))
 
 eco2-synth: eco2-sources
 	$(call stage_in,synth,$(ECO2_RTL) flow/config.mk $(CONSTRAINTS),$(ECO2)/synth.v, \

@@ -191,6 +191,9 @@ if {[dict size $endpoints] > 0} {
       "still under the margin when the rounds stopped"}]
     format "%s at %s ps, %s" $name [lindex $record 0] $reason
   }]
+  if {$check_only} {
+    error "ECO HOLD check: endpoints under $hold_margin ps, to be mended by wiring or a spare buffer:\n[join $lines \n]"
+  }
   error "ECO HOLD cannot mend these endpoints under $hold_margin ps:\n[join $lines \n]"
 }
 

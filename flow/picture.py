@@ -24,6 +24,7 @@ LOGIC = (110, 110, 110)
 MACRO = (60, 60, 90)
 OUTLINE = (200, 200, 200)
 SPARE = (0, 255, 0)
+USED_SPARE = (255, 0, 255)
 SPARE_MARGIN = 2.0
 BACKGROUND = (0, 0, 0)
 
@@ -82,17 +83,29 @@ def main():
                     break
         fill(bbox(instance), colour)
 
-    # Spare groups of an ECO, each framed with a margin so that it shows at this scale
+    # Spare groups of an ECO, each framed with a margin so that it shows at this scale. A group with a cell on a
+    # design net, not only on its own tie nets, is in use and gets a double frame in another colour.
     groups = {}
+    used = set()
     for instance in block.getInsts():
         name = instance.getName()
         if name.startswith("spare_"):
-            groups.setdefault(name.split("_")[1], []).append(instance.getBBox())
+            group = name.split("_")[1]
+            groups.setdefault(group, []).append(instance.getBBox())
+            for iterm in instance.getITerms():
+                net = iterm.getNet()
+                if net is not None and net.getSigType() == "SIGNAL" and not net.getName().startswith("spare_"):
+                    used.add(group)
     margin = int(SPARE_MARGIN * block.getDefUnits())
-    for boxes in groups.values():
+    for group, boxes in groups.items():
         frame = odb.Rect(min(box.xMin() for box in boxes) - margin, min(box.yMin() for box in boxes) - margin,
                          max(box.xMax() for box in boxes) + margin, max(box.yMax() for box in boxes) + margin)
-        fill(frame, SPARE, outline_only=True)
+        fill(frame, USED_SPARE if group in used else SPARE, outline_only=True)
+        if group in used:
+            wider = odb.Rect(frame.xMin() - margin, frame.yMin() - margin, frame.xMax() + margin, frame.yMax() + margin)
+            fill(wider, USED_SPARE, outline_only=True)
+    if used:
+        print("picture: spare groups in use: " + " ".join("spare_" + group for group in sorted(used)))
 
     polygon = block.getDieAreaPolygon() if hasattr(block, "getDieAreaPolygon") else None
     points = list(polygon.getPoints()) if polygon is not None else []
