@@ -60,6 +60,7 @@ late_checks="readback port-slack"
   done
 ) > $schedule/memory.log &
 sampler=$!
+disown $sampler
 
 # SYNTHESIS OF THE THREE SOURCES
 step synth_cfar $main_cpus 8 CONFIG=cfar synth &

@@ -324,15 +324,15 @@
    endtask
  
    task automatic reset_of_kind(int kind);
-@@ -2407,6 +2622,128 @@
+@@ -2407,6 +2622,155 @@
      drain_masks();
    endtask
  
 +  // DONE_OVERRUN TRIALS
 +  // A gapless map sent from an hclk edge has its map done land in STATUS the same number of hclk edges later
 +  // every time. The first trial measures that number, and the others put a STATUS write on an edge near the
-+  // landing. The other edges from six before the landing to six after each end a STATUS read, which is
-+  // compared with the register rule stepped edge by edge.
++  // landing. The other transfers, which end on the edges from six before the landing to six after, are
++  // STATUS reads, each compared with the register rule stepped edge by edge.
 +  localparam int NO_WRITE = 99;
 +  localparam int TRIAL_SPAN = 6;
 +
@@ -353,8 +353,9 @@
 +  endfunction
 +
 +  function automatic string landing_text(int offset);
-+    if (offset == 0) return "the landing edge";
-+    return $sformatf("%0d %s the landing", offset < 0 ? -offset : offset, offset < 0 ? "before" : "after");
++    if (offset == 0) return "at the landing edge";
++    if (offset < 0) return $sformatf("%0d before the landing", -offset);
++    return $sformatf("%0d after the landing", offset);
 +  endfunction
 +
 +  task automatic trial_count(string what);
@@ -400,8 +401,8 @@
 +      landing_edges = first_edge + landed - 1 - start_edge;
 +      for (int index = 0; index < 16; index++) begin
 +        if (ahb_results[index] !== trial_status())
-+          fail($sformatf("DONE_OVERRUN trials, landing measured: STATUS %h %s, expected %h", ahb_results[index],
-+                         landing_text(index - landed), trial_status()));
++          fail($sformatf("DONE_OVERRUN trials, landing measured: STATUS %h read %s, expected %h",
++                         ahb_results[index], landing_text(index - landed), trial_status()));
 +        status_rule(index == landed - 1, '0);
 +      end
 +      $display("map done lands %0d hclk edges after the trial start, %0.1f ns after tlast", landing_edges,
@@ -414,6 +415,7 @@
 +  task automatic overrun_trial(settings_t set, int offset, logic [31:0] written);
 +    int start_edge;
 +    int write_index = offset == NO_WRITE ? -1 : offset + TRIAL_SPAN;
++    bit differed = 0;
 +    string what = offset == NO_WRITE ? "no STATUS write" : $sformatf("STATUS write %h %s", written,
 +                                                                     landing_text(offset));
 +    fill_map(NOISE, set.map_rows, 3000);
@@ -435,52 +437,69 @@
 +    join
 +    if (!ahb_ok) fail($sformatf("DONE_OVERRUN trial, %s: reads cut", what));
 +    for (int index = 0; index <= 2 * TRIAL_SPAN; index++) begin
-+      if (index != write_index && ahb_results[index] !== trial_status())
-+        fail($sformatf("DONE_OVERRUN trial, %s: STATUS %h %s, expected %h", what, ahb_results[index],
++      if (index != write_index && ahb_results[index] !== trial_status()) begin
++        fail($sformatf("DONE_OVERRUN trial, %s: STATUS %h read %s, expected %h", what, ahb_results[index],
 +                       landing_text(index - TRIAL_SPAN), trial_status()));
++        differed = 1;
++      end
 +      status_rule(index == TRIAL_SPAN, index == write_index ? written : '0);
++    end
++
++    // the next trial starts from what was read, so that each trial is judged on its own
++    if (differed) begin
++      trial_map_done = ahb_results[2 * TRIAL_SPAN][MAP_DONE];
++      trial_overrun = ahb_results[2 * TRIAL_SPAN][DONE_OVERRUN];
 +    end
 +    trial_count(what);
 +    bus_release();
 +  endtask
 +
 +  task automatic overrun_write(logic [31:0] written);
++    logic [31:0] status;
 +    ahb_write(ADDR_STATUS, written);
 +    status_rule(0, written);
-+    expect_register(ADDR_STATUS, '1, trial_status(), $sformatf("STATUS write %h between trials", written));
++    ahb_read(ADDR_STATUS, status);
++    if (status !== trial_status()) begin
++      fail($sformatf("STATUS write %h between trials: STATUS %h, expected %h", written, status, trial_status()));
++      trial_map_done = status[MAP_DONE];
++      trial_overrun = status[DONE_OVERRUN];
++    end
++  endtask
++
++  // A map done sets MAP_DONE, and a second one then sets DONE_OVERRUN, so each trial can be given the state
++  // that it needs from whatever the one before left.
++  task automatic run_trial(settings_t set, bit map_done_before, bit overrun_before, int offset,
++                           logic [31:0] written);
++    if (!trial_map_done && (map_done_before || overrun_before)) overrun_trial(set, NO_WRITE, 0);
++    if (!trial_overrun && overrun_before) overrun_trial(set, NO_WRITE, 0);
++    if (trial_overrun && !overrun_before) overrun_write(1 << DONE_OVERRUN);
++    if (trial_map_done && !map_done_before) overrun_write(1 << MAP_DONE);
++    overrun_trial(set, offset, written);
 +  endtask
 +
    task automatic test_events();
      settings_t set = make_settings(3, 1, co_max, 2, 0, 7);
      set.scale = scale_for(set, 1.5);
-@@ -2428,6 +2765,32 @@
+@@ -2428,6 +2792,24 @@
      stream_idle(20);
      send_map(7);
      drain_masks();
 +
 +    // DONE_OVERRUN
-+    // Each trial starts from the state that the one before left.
 +    wait_events_settled();
 +    poll_enable = 0;
 +    overrun_write((1 << MAP_DONE) | (1 << DONE_OVERRUN));
 +    measure_landing(set);
 +
 +    // second map done with MAP_DONE left set
-+    overrun_trial(set, NO_WRITE, 0);
++    run_trial(set, 1, 0, NO_WRITE, 0);
 +
-+    // DONE_OVERRUN written at and before an overrun, and both bits at once
-+    overrun_trial(set, 0, 1 << DONE_OVERRUN);
-+    overrun_trial(set, -1, 1 << DONE_OVERRUN);
-+    overrun_trial(set, 0, (1 << MAP_DONE) | (1 << DONE_OVERRUN));
++    // DONE_OVERRUN written around an overrun, and with MAP_DONE at its edge
++    for (int offset = -1; offset <= 1; offset++) run_trial(set, 1, 1, offset, 1 << DONE_OVERRUN);
++    run_trial(set, 1, 1, 0, (1 << MAP_DONE) | (1 << DONE_OVERRUN));
 +
 +    // MAP_DONE written over the edges around a map done
-+    for (int offset = -3; offset <= 1; offset++) overrun_trial(set, offset, 1 << MAP_DONE);
-+    overrun_trial(set, NO_WRITE, 0);
-+    overrun_trial(set, 1, 1 << DONE_OVERRUN);
-+    overrun_trial(set, 2, 1 << MAP_DONE);
-+    overrun_trial(set, NO_WRITE, 0);
-+    overrun_write(1 << DONE_OVERRUN);
-+    overrun_trial(set, 3, 1 << MAP_DONE);
++    for (int offset = -3; offset <= 3; offset++) run_trial(set, 1, 0, offset, 1 << MAP_DONE);
 +    overrun_write(1 << DONE_OVERRUN);
 +    poll_enable = 1;
    endtask
