@@ -180,19 +180,21 @@
    task automatic poll_events();
      logic [31:0] status;
      logic [31:0] hits;
-@@ -1082,9 +1211,9 @@
-     status = ahb_results[0];
-     hits = ahb_results[1];
-     if (ahb_ok) check_reach(status, read_time);
--    if (ahb_ok && (status[MAP_DONE] || status[FRAME_ERROR])) begin
-+    if (ahb_ok && (status[MAP_DONE] || status[FRAME_ERROR] || status[DONE_OVERRUN])) begin
-       ahb_count = 1;
--      ahb_ops[0] = make_op(1, ADDR_STATUS, status & ((1 << MAP_DONE) | (1 << FRAME_ERROR)));
-+      ahb_ops[0] = make_op(1, ADDR_STATUS, status & ((1 << MAP_DONE) | (1 << FRAME_ERROR) | (1 << DONE_OVERRUN)));
-       ahb_run();
-       if (ahb_ok) begin
-         if (status[MAP_DONE]) match_done(int'(hits));
-@@ -1241,6 +1370,8 @@
+@@ -1091,6 +1220,13 @@
+         if (status[FRAME_ERROR]) match_frame(read_time, ahb_times[0]);
+       end
+     end
++
++    // DONE_OVERRUN cleared on its own, after MAP_DONE
++    if (ahb_ok && status[DONE_OVERRUN]) begin
++      ahb_count = 1;
++      ahb_ops[0] = make_op(1, ADDR_STATUS, 1 << DONE_OVERRUN);
++      ahb_run();
++    end
+     bus_release();
+   endtask
+ 
+@@ -1241,6 +1377,8 @@
      $display("maps started %0d, completed %0d, reported %0d, framing errors %0d, mask beats %0d, hits %0d",
               maps_started, maps_completed, maps_reported, frame_errors, beats_checked, hits_seen);
      $display("SRAM reads checked %0d, banks known %0d", reads_checked, bank_of.size());
@@ -201,7 +203,7 @@
      if (error_count > 0) begin
        $display("BENCH FAIL %0d errors in %s", error_count, test_name);
      end else begin
-@@ -1941,7 +2072,7 @@
+@@ -1941,7 +2079,7 @@
      wait_events_settled();
      poll_enable = 0;
      hclk_cycles(100);
@@ -210,7 +212,7 @@
      poll_enable = 1;
  
      // A START waits in the core and a STOP follows near the map end. A STOP request that reaches the
-@@ -1985,6 +2116,30 @@
+@@ -1985,8 +2123,33 @@
      end
    endtask
  
@@ -240,8 +242,11 @@
 +
    task automatic test_core_reset();
      settings_t set = make_settings(4, 2, co_max, 4, 0, 12);
++    logic [31:0] hits;
      set.scale = scale_for(set, 1.5);
-@@ -2073,6 +2228,20 @@
+     fill_map(NOISE, 12, 3000);
+     start_idle(set);
+@@ -2073,6 +2236,33 @@
      core_sync();
      send_map(12);
      drain_masks();
@@ -251,18 +256,31 @@
 +    poll_enable = 0;
 +    ahb_write(ADDR_STATUS, (1 << MAP_DONE) | (1 << DONE_OVERRUN));
 +    make_overrun(set);
++    ahb_read(ADDR_HIT_COUNT, hits);
 +    core_reset_pulse(RESET_NS);
 +    hclk_cycles(4);
 +    expect_register(ADDR_STATUS, 32'h3F, 32'h24, "MAP_DONE and DONE_OVERRUN after a core reset");
++    expect_register(ADDR_HIT_COUNT, '1, hits, "HIT_COUNT after a core reset");
 +    ahb_write(ADDR_STATUS, 1 << DONE_OVERRUN);
 +    expect_register(ADDR_STATUS, 32'h3F, 32'h04, "DONE_OVERRUN written after a core reset");
-+    ahb_write(ADDR_STATUS, 1 << MAP_DONE);
-+    expect_register(ADDR_STATUS, 32'h3F, 32'h00, "MAP_DONE written after a core reset");
++
++    // the first map done after the reset, with MAP_DONE still set
++    start_idle(set);
++    fill_map(NOISE, 12, 3000);
++    core_sync();
++    send_map(12);
++    drain_masks();
++    hclk_cycles(24);
++    expect_register(ADDR_STATUS, 32'h3F, 32'h25, "map done after a core reset with MAP_DONE left set");
++    ahb_read(ADDR_HIT_COUNT, hits);
++    match_done(int'(hits));
++    ahb_write(ADDR_STATUS, (1 << MAP_DONE) | (1 << DONE_OVERRUN));
++    expect_register(ADDR_STATUS, 32'h3F, 32'h01, "STATUS written after a core reset");
 +    poll_enable = 1;
    endtask
  
    task automatic test_bus_reset();
-@@ -2157,7 +2326,7 @@
+@@ -2157,7 +2347,7 @@
            end
            bus_release();
            hclk_cycles(12);
@@ -271,7 +289,7 @@
            poll_enable = 1;
            write_settings(other);
          end
-@@ -2307,6 +2476,52 @@
+@@ -2307,6 +2497,52 @@
      send_map(set.map_rows);
      drain_masks();
      wait_events_settled();
@@ -324,7 +342,7 @@
    endtask
  
    task automatic reset_of_kind(int kind);
-@@ -2407,6 +2622,155 @@
+@@ -2407,6 +2643,155 @@
      drain_masks();
    endtask
  
@@ -480,7 +498,7 @@
    task automatic test_events();
      settings_t set = make_settings(3, 1, co_max, 2, 0, 7);
      set.scale = scale_for(set, 1.5);
-@@ -2428,6 +2792,24 @@
+@@ -2428,6 +2813,24 @@
      stream_idle(20);
      send_map(7);
      drain_masks();
