@@ -187,8 +187,8 @@ Four faults were found and fixed in the plan before the ECO was written.
      - medium
      - The wrapper marks both cells keep, and the ECO script places all 16 pairs itself after the
        sweep, dont_touch.
-     - The ECO record's count of 32 tie cells, 16 with open outputs. The frozen check of the next
-       metal-only ECO is not run yet.
+     - The ECO record's count of 32 tie cells, 16 with open outputs. The frozen check of the release
+       1.3 ECO, which moves bit 0 to its TIEHI, passes base_layers (runs/eco2.rst).
 
 Release 1.3 review
 ------------------
@@ -229,7 +229,8 @@ found and fixed in the plan.
        mended at their cause, with no fallback to the incremental route. The check-only hold stage fails
        on setup at SS func under +12 ps as well as on FF hold under +6 ps.
      - The ECO record's count of untouched nets moved (aim 0) and the check-only hold stage on the ECO
-       database, then sign-off setup and hold on ``cfar_eco2`` (runs/eco2.rst). Not run yet.
+       database, then sign-off setup and hold on ``cfar_eco2`` (runs/eco2.rst): no untouched net moved,
+       setup +12.6 ps at SS and hold +6.52 ps at FF in the development build.
    * - 16
      - The 1.2 bench and the four-state reset simulation expect IDENT 0xCFA0_0102, and the reset
        simulation names the ``cfar_eco1`` configuration. The stage-slack check leaves out only flops
@@ -238,8 +239,8 @@ found and fixed in the plan.
      - medium
      - Bench and reset-simulation patches in eco/eco2 with the 1.3 value, and the overrun checks inside
        an existing bench run. The stage table names the used spare flop in the hclk register stage.
-     - The bench, the four-state reset simulation and the stage-slack check on ``cfar_eco2``. Not run
-       yet.
+     - The bench, the four-state reset simulation and the stage-slack check on ``cfar_eco2``, which
+       pass in the development build (runs/eco2.rst).
    * - 17
      - In release 1.2 the sign-off command's cells_added left out exactly the 16 revision ties with no
        connected pin. Moving minor bit 0 gives pair 0's TIEHI its first connection and leaves its TIELO
@@ -248,7 +249,8 @@ found and fixed in the plan.
      - base_layers in ``[frozen]`` shows that no cell or fill changed. cells_moved and cells_resized
        stay goals of 0, and cells_added and cells_removed are recorded, with the reason if they read 1.
      - An early ``signoff run --only frozen,goals`` on a database with only the tie move, and the frozen
-       check on ``cfar_eco2`` (runs/eco2.rst). Neither run yet.
+       check on ``cfar_eco2`` (runs/eco2.rst). Both runs give cells_added 1 and cells_removed 1, and
+       base_layers 0 changes.
    * - 18
      - A handler reads STATUS, clears MAP_DONE and then reads HIT_COUNT. A map done at or just after the
        clear sets no DONE_OVERRUN, the handler reads the new map's count as the old one's, and the old
@@ -257,7 +259,8 @@ found and fixed in the plan.
      - The interface gives the handler order (read HIT_COUNT, then clear MAP_DONE) and says that the flag
        covers only that order. The bench's poller follows it.
      - The bench's overrun checks inside an existing run, with the W1C of bit 2 swept over the cycles
-       around a map done (not written yet). The overrun rules are also cases of the model's self-test
+       around a map done, in the events run (eco/eco2/bench.patch, runs/mutants.rst). The overrun rules
+       are also cases of the model's self-test
        (eco/eco2/model.patch).
 
 The review also found sound the overrun's priorities against the other STATUS bits, the bus reset

@@ -385,6 +385,10 @@ only QN, so data inverts from flop to flop along a chain.
   its data inverts the other way. The 36 spare flops are on no chain, which makes 44 of 10,407 flops
   off the chains. The ECO's chain table (build/cfar_eco1/scan_chains.tsv) is traced from its database
   and lists the spare flops without a chain.
+- In release 1.3 chain 8 holds 149 flops. The spare flop ``spare_16_flop_0``, which holds
+  DONE_OVERRUN, sits between ``ahb_regs.map_done`` and ``ahb_regs.hit_count[4]``, so the chain's data
+  inverts as in release 1.1. 43 of 10,407 flops are off the chains (the 8 synchronizer flops and 35
+  spare flops). The table is build/cfar_eco2/scan_chains.tsv.
 
 Spare cells and the revision (release 1.2)
 ------------------------------------------
@@ -441,12 +445,39 @@ A metal-only change, for a new revision or a logic fix with spares, goes as foll
 
 - Change the RTL in a patch of its own and synthesize the copy as for release 1.2.
 - For a revision change, move each changed bit's joint from one tie cell of its pair to the other.
-  The tie outputs are M1 pins, so only V1 and M2 change.
+  The tie outputs are M1 pins. The move of bit 0 in release 1.3 was routed on V1 to M3.
 - For a logic fix, take the nearest group's cells, lift their inputs off the tie net and join them
   to the logic, on V1 and the metal above. A spare flop needs a clock leaf of its domain and, for
   scan, a place on a chain.
 - Route only the changed nets, then extract, run the hold ECO stage and sign off with
   ``[frozen]`` keep = ["base_layers"] on the release database, so that no cell and no fill moves.
+  Release 1.3 did so (``make CONFIG=cfar_eco2 eco2``, runs/eco2.rst). Its nets that only gained pins
+  kept their wiring and were given a branch from their old pin nearest to the new one, and every
+  other net kept its wiring.
+
+Spares left after release 1.3
+-----------------------------
+
+Release 1.3 uses eight cells of group ``spare_16`` at the AHB registers for DONE_OVERRUN and moves
+revision bit 0 to its TIEHI. The other 17 groups are untouched.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - used in release 1.3
+     - left
+   * - ``spare_16`` (14.4, 35.1 um)
+     - ``flop_0`` (the register), ``nor2_0``, ``nor2_1``, ``nand2_0``, ``inv_0``, ``inv_1``,
+       ``aoi21_0``, ``oai21_0``
+     - ``nand2_1``, ``buf_0``, ``xor2_0``, ``flop_1``
+   * - ``spare_17`` at the core control (39.4, 42.1 um), and ``spare_00`` to ``spare_15`` on the grid
+     - none
+     - all 12 logic cells each
+
+That leaves 208 spare logic cells in all, 35 of them flops. In release 1.3 revision pair 0 drives
+bit 0 from its TIEHI and its TIELO is open, and 15 pairs keep the joints of release 1.2, so 16 tie
+outputs are still open.
 
 Timing views
 ------------

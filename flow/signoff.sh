@@ -27,8 +27,8 @@ step() {
   fi
 }
 
-# A step that needs another's output from the other line of work waits for it, and a step that must not overlap
-# another waits for its end. A step left out for a failed one before it counts as failed.
+# A step that needs another's output from the other line of work waits for it. A step left out for a failed one
+# before it counts as failed.
 wait_for() {
   while [ ! -e $schedule/$1.done ]; do
     [ -e $schedule/$1.failed ] && return 1
@@ -36,19 +36,15 @@ wait_for() {
   done
 }
 
-wait_end() {
-  wait_for $1 || true
-}
-
 skip() {
   echo "$(date +%T) FAILED $1, left out because $2 failed" | tee -a $log
   touch $schedule/$1.failed
 }
 
-# Memory decides what may run side by side. Peaks measured on this block (48 GB machine, no swap): the route
-# stage's detailed routes 27 GB, the release 1.2 ECO's detailed route 26 GB, a sign-off run 19 GB, the held-net
-# route of release 1.3 6 GB, the own checks and the other stages under 6 GB. So nothing runs beside a detailed
-# route of the first two kinds but the own checks, and at most two sign-off runs run at once.
+# Memory decides what may run side by side. Peaks measured on this block (47 GB machine, 45 GB available, no
+# swap): the route stage's detailed routes 27 GB, the release 1.2 ECO's detailed route 26 GB, a sign-off run
+# 20 GB, the release 1.3 ECO stage 6 GB, the own checks and the other stages under 6 GB. So nothing runs beside
+# a detailed route of the first two kinds but the own checks, and at most two sign-off runs run at once.
 early_checks="check-fanout scan-shift metrics stage-slack reset-x flat-timing"
 late_checks="readback port-slack"
 
@@ -77,7 +73,6 @@ step early_checks_cfar $side_cpus 7 CONFIG=cfar -k $early_checks &
 wait
 
 # SIGN-OFF, BESIDE THE REST OF RELEASE 1.2 AND THE RELEASE 1.3 ECO
-# Sign-off runs with --record write runs/signoff.csv when they end, so they run one after the other.
 (
   step signoff_cfar $side_cpus 7 CONFIG=cfar signoff-command SIGNOFF_FLAGS="$flags"
   step late_checks_cfar $side_cpus 7 CONFIG=cfar -k $late_checks
@@ -92,7 +87,6 @@ wait
   step build_cfar_eco1 $main_cpus 8 CONFIG=cfar_eco1 gds views
   step build_cfar_eco2 $main_cpus 8 CONFIG=cfar_eco2 gds views
   step early_checks_cfar_eco2 $main_cpus 8 CONFIG=cfar_eco2 -k $early_checks
-  wait_end signoff_cfar_eco1
   step signoff_cfar_eco2 $main_cpus 8 CONFIG=cfar_eco2 signoff-command SIGNOFF_FLAGS="$flags"
   step late_checks_cfar_eco2 $main_cpus 8 CONFIG=cfar_eco2 -k $late_checks
 ) &

@@ -238,6 +238,37 @@ The IDENT checks were seen to fail on a copy whose IDENT reads 0xCFA0_0101 (ever
 IDENT) and on the 1.1 RTL (``narrow reads of IDENT give 00000000``), and on three scratch edits of the
 decode and read gating.
 
+Release 1.3 draw
+----------------
+
+The mutants of ``cfar_eco2`` are drawn on its patched copy (build/cfar_eco2/src, the patches of
+commit 101490b). ``signoff run signoff/cfar_eco2.toml --only mutants,coverage -j 4`` caught 26 of 30
+(bar 26) and 15 of 20 in control logic (bar 14), with 100% of lines (577) and branches (195) covered.
+The survivors are the nine of the release 1.2 draw under new numbers: 4 (bit 15 of the IDENT read
+term, 0 in 0xCFA0_0103 too, the 1.2 draw's mutant 3), 10, 25 and 29 in the draw, and 90, 96, 99, 101
+and 106 in the control draw, each argued above. There is still no margin on the bar of 26.
+
+No mutant of the draw falls in the DONE_OVERRUN logic. The bench's overrun checks were therefore seen
+to fail on six edits of a scratch copy of rtl/cfar_ahb_regs.v instead, each caught:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edit
+     - failing runs
+   * - a W1C of bit 2 at the map-done edge does not suppress the set
+     - events
+   * - a W1C of bit 5 wins over the set
+     - events
+   * - the core reset clears the bit
+     - core_reset
+   * - no bus reset of the bit
+     - bus_reset, and the four-state reset simulation (``STATUS read 000000X0 after reset``)
+   * - the read term not gated by the bus reset
+     - bus_reset
+   * - every map done sets the bit
+     - registers, core_reset, bus_reset, events
+
 Mutant 29
 ~~~~~~~~~
 

@@ -201,3 +201,24 @@ cell area, which leaves the taps out.
      - PASS (116 windows), 0 router markers
      - 8,574 (sign-off)
      - release_1_2.rst
+   * - ECO 2, held-net route with the changed nets that only gained pins kept as routed nets
+     - 94f6961 (database: release 1.2 hand-off of the development build)
+     - scratch detailed route; stopped after 11 iterations
+     - not timed
+     - not timed
+     - not timed
+     - n/a
+     - 58 markers left (54 shorts of old wires against keep-out shapes)
+     - n/a
+     - eco2.rst
+   * - ECO 2, held-net route with branches (development build)
+     - 101490b (database: release 1.2 stages of the development build)
+     - ECO stage, check-only hold stage, hand-off, make signoff with --record on all three
+       configurations; SIGNOFF PASS on each, every own check passes
+     - +12.6 (sign-off)
+     - 0
+     - +6.5 func and shift (FF)
+     - 0
+     - PASS (116 windows), 0 router markers after four iterations
+     - 8,574 (sign-off)
+     - eco2.rst

@@ -31,3 +31,19 @@ cfar_eco1,setup_slack_ns,0.012597
 cfar_eco1,synth_cells,43820
 cfar_eco1,timed_endpoints,44412
 cfar_eco1,wire_length_um,477079
+cfar_eco2,bench_latency_cycles,14
+cfar_eco2,bench_map_cycles,131092
+cfar_eco2,cell_area_um2,8574.43
+cfar_eco2,core_area_um2,55322.4
+cfar_eco2,die_area_um2,57501.2
+cfar_eco2,excepted_endpoints,1190
+cfar_eco2,exceptions,10
+cfar_eco2,hold_slack_ns,0.006516
+cfar_eco2,latency_spread_cycles,0
+cfar_eco2,max_delays_ns,11
+cfar_eco2,period_ns,1
+cfar_eco2,power_mw,106.869
+cfar_eco2,setup_slack_ns,0.012597
+cfar_eco2,synth_cells,44229
+cfar_eco2,timed_endpoints,44416
+cfar_eco2,wire_length_um,477195

@@ -17,12 +17,7 @@ foreach clock {clk_core hclk} {
   set earliest {}
   set latest {}
   foreach pin $sinks {
-    set early [get_property $pin arrival_min_rise]
-    set late [get_property $pin arrival_max_rise]
-    if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e20} {
-      fail "$clock has no arrival at [get_full_name $pin]"
-    }
-    set delay [expr {0.5 * ($early + $late)}]
+    set delay [clock_arrival $pin]
     lappend delays $delay
     dict set arrivals $clock [get_full_name $pin] $delay
     if {$earliest eq {} || $delay < [lindex $earliest 0]} {

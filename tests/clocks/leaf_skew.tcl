@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] .. sta corner_session.tcl]
 source [file join [file dirname [info script]] .. sta table.tcl]
 
 # ARRIVALS ON ONE LEAF
-# Each clock pin on the leaf net takes the midpoint of its early and late arrival, as in clock_report.tcl.
+# Every clock pin on the leaf net, at its arrival without derates
 if {![info exists ::env(CFAR_LEAF)]} {
   fail "CFAR_LEAF is not set"
 }
@@ -16,12 +16,7 @@ set delays {}
 foreach iterm [$net getITerms] {
   if {![$iterm isInputSignal]} continue
   set pin [get_pins [$iterm getName]]
-  set early [get_property $pin arrival_min_rise]
-  set late [get_property $pin arrival_max_rise]
-  if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e20} {
-    fail "no clock arrival at [get_full_name $pin]"
-  }
-  set delay [expr {0.5 * ($early + $late)}]
+  set delay [clock_arrival $pin]
   lappend delays $delay
   lappend rows [list [get_full_name $pin] [format %.2f $delay]]
 }

@@ -257,15 +257,7 @@ if {[llength $unannotated] > 0} {
 }
 
 # CLOCKS
-# The arrival of a sink is the midpoint of its early and late arrival, which is the arrival without the derates.
-proc midpoint {pin} {
-  set early [get_property $pin arrival_min_rise]
-  set late [get_property $pin arrival_max_rise]
-  if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e20} {
-    fail "no clock arrival at [get_full_name $pin]"
-  }
-  return [expr {0.5 * ($early + $late)}]
-}
+source [file join [file dirname [info script]] .. sta arrival.tcl]
 
 proc block_sinks {clock} {
   global prefix
@@ -284,7 +276,7 @@ proc block_sinks {clock} {
 proc mean_arrival {pins} {
   set total 0.0
   foreach pin $pins {
-    set total [expr {$total + [midpoint $pin]}]
+    set total [expr {$total + [clock_arrival $pin]}]
   }
   return [expr {$total / [llength $pins]}]
 }
@@ -303,7 +295,7 @@ foreach clock {clk_core hclk} {
     # only the load-dependent part of a driving cell's delay after the port, on the port's wires, so the block
     # alone reads more by that part less the wire delay of the port's net.
     set port [get_pins ${clock}_driver/Y]
-    set start [midpoint $port]
+    set start [clock_arrival $port]
   }
   set slew [expr {max([get_property $port slew_max_rise], [get_property $port slew_max_fall])}]
   set mean [mean_arrival $sinks]
@@ -316,18 +308,18 @@ foreach clock {clk_core hclk} {
     # them is given the delay that the buffers leave, which the derates then spread as they spread any net.
     set registers [get_pins -of_objects [get_nets ${clock}_registers] -filter "direction==input"]
     set leaf [get_pins ${clock}_leaf/Y]
-    set short [expr {$mean - [midpoint [lindex $registers 0]]}]
+    set short [expr {$mean - [clock_arrival [lindex $registers 0]]}]
     if {$short < 0} {
       fail "the top's branch of $clock reaches its registers [format %.1f [expr {-$short}]] ps after the block's mean arrival"
     }
     set_assigned_delay -net -from $leaf -to $registers $short
     puts "BALANCE $clock: the branch reaches the top registers [format %.1f $short] ps before the block's mean arrival, the wire to them takes that"
     foreach register $registers {
-      if {abs([midpoint $register] - $mean) > 0.5} {
-        fail "[get_full_name $register] is [format %.1f [expr {[midpoint $register] - $mean}]] ps off the mean arrival of $clock"
+      if {abs([clock_arrival $register] - $mean) > 0.5} {
+        fail "[get_full_name $register] is [format %.1f [expr {[clock_arrival $register] - $mean}]] ps off the mean arrival of $clock"
       }
     }
-    dict set figures "$clock top registers" [format %.1f [expr {[midpoint [lindex $registers 0]] - $start}]]
+    dict set figures "$clock top registers" [format %.1f [expr {[clock_arrival [lindex $registers 0]] - $start}]]
   }
 }
 

@@ -94,3 +94,5 @@ if {[llength $unannotated] > 0} {
   fail "[llength $unannotated] loaded drivers have no parasitics in $::env(CFAR_SPEF), first [lindex $unannotated 0]"
 }
 puts "ANNOTATION $listed drivers without parasitics, none with a load"
+
+source [file join [file dirname [info script]] arrival.tcl]

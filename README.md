@@ -22,6 +22,12 @@ the rest not applicable), with every own check passing on both. `signoff run --r
 build then gave SIGNOFF PASS on `cfar` (29 passed) and on `cfar_eco1` (30 passed). It
 left runs/signoff.csv unchanged. The run is recorded in *Release 1.2 run* (runs/release_1_2.rst).
 
+Release 1.3 (configuration `cfar_eco2`, DONE_OVERRUN and IDENT 0xCFA0_0103 on the spare cells) is
+signed off in a development build: `make signoff SIGNOFF_FLAGS=--record` on it at commit 101490b gave
+SIGNOFF PASS on `cfar`, `cfar_eco1` and `cfar_eco2` (28, 29 and 29 checks passed) with every own check
+(runs/eco2.rst). Its release run from an empty build folder has not been made, so the table and
+picture below stay those of release 1.2 (*Release 1.3* below; its layout picture is runs/eco2.png).
+
 One item stays open in signoff/pending. The eight reset synchronizer flops are kept off the scan
 chains (`full_scan`), because no ASAP7 scan flop has an asynchronous reset, and the faults on them and
 their reset gates are not testable by scan. In release 1.2 the 36 flops of the spare groups are off
@@ -69,6 +75,40 @@ rest on the SRAM's typical-only view are estimates.
 The port groups are timed in func mode. Sign-off gives the output groups, and a separate OpenSTA
 session on the same SDC and SPEF gives the input groups (tests/ports/port_slack.tcl), because sign-off
 lists an input port only where it starts an endpoint's worst path.
+
+## Release 1.3
+
+Release 1.3 adds STATUS bit 5, DONE_OVERRUN, and reads IDENT 0xCFA0_0103, by a metal-only ECO on the
+release 1.2 database. At 144 maps in a 20 ms slot a full map ends about every 131 us, and software that
+polls MAP_DONE late lost a map's HIT_COUNT with no sign. DONE_OVERRUN is set when a map done finds
+MAP_DONE still set and not cleared at the same edge (doc/interface.rst gives the rules and the handler
+order it protects: read HIT_COUNT, then clear MAP_DONE). The ECO is its own configuration,
+`cfar_eco2` (signoff/cfar_eco2.toml with the locked limits of `cfar`, and `[frozen]` on the 1.2
+hand-off database keeping base layers, pins, outline and the layers V4 to M9). What changed:
+
+- The RTL, bench, model, reset simulation and stage table changes are patches in eco/eco2, which
+  `make eco2-sources` applies after those of eco/eco1 to a copy under build/cfar_eco2/src. The
+  copy's netlist from the project's synthesis is `files.synth`, so the equivalence check proves the
+  hand mapping against the new RTL. The bench's overrun checks run inside the existing runs.
+- `make CONFIG=cfar_eco2 eco2` applies the netlist patch eco/eco2/spares.tsv to the 1.2 hand-off
+  database: one spare scan flop and seven spare gates of group `spare_16` at the AHB registers, and
+  revision bit 0 from its TIELO to its TIEHI. No cell is added, removed, moved or resized. The 22
+  nets whose pins change are routed by the held-net method with every other net held; the 8 that only
+  gained a pin keep their wiring and gain a branch, the hclk leaf among them. The hold ECO stage runs
+  in a check-only form. runs/eco2.rst records the ECO.
+- `make signoff` builds and signs off `cfar`, `cfar_eco1` and `cfar_eco2` in one schedule
+  (flow/signoff.sh) that runs sign-off runs and own checks beside later stages, by cores and measured
+  memory.
+
+In the development build (runs/eco2.rst) the ECO changed the masks M1 to M4 and their vias, with V4
+to M7 unchanged, and moved no figure of the table by more than rounding: setup at SS +12.6 ps func
+and +1.13 ns shift, hold at FF +6.5 ps in both modes, hold at SS +16.7 ps and at TT +10.8 ps. The new
+scan hops hold +21.7 and +24.9 ps at FF. No untouched net was rerouted (1.2: 301). Sign-off reads
+cells_added 1 and cells_removed 1 for the revision move's two tie cells, whose connections changed,
+while base_layers reads no change. The mutant draw on the 1.3 copy is 26 of 30 and 15 of 20 in
+control, with the survivors of 1.2.
+
+To build release 1.2, check out commit 306430d and run `make signoff` with an empty build folder.
 
 ## Release 1.2
 
@@ -162,8 +202,8 @@ and the floorplan check in CI holds it.
 ## Tools
 
 The project needs the installed sign-off command `signoff`, which judges the build against the locked
-limits in signoff/cfar.limits.toml and signoff/cfar_eco1.limits.toml (configurations signoff/cfar.toml
-and signoff/cfar_eco1.toml). It also needs OpenROAD and
+limits in signoff/cfar.limits.toml, signoff/cfar_eco1.limits.toml and signoff/cfar_eco2.limits.toml
+(configurations signoff/cfar.toml, signoff/cfar_eco1.toml and signoff/cfar_eco2.toml). It also needs OpenROAD and
 OpenROAD-flow-scripts with the ASAP7 platform (`FLOW_HOME`), Yosys with read_slang, Verilator, Icarus
 Verilog and Python 3 with NumPy. The installed OpenROAD, ORFS and Yosys are used as they are.
 
@@ -176,8 +216,9 @@ The test command is:
 `.ci/run` installs the Debian packages that the checks use when they are missing, checks that the
 tools are installed, and calls it. `make ci` runs:
 
-- `signoff run signoff/cfar.toml --only lock,design,bench,mutants,coverage`, then the same on
-  `signoff/cfar_eco1.toml` after `make eco1-sources` has written the patched copy
+- `signoff run signoff/cfar.toml --only lock,design,bench,mutants,coverage`, then `--only
+  lock,design,bench` on `signoff/cfar_eco1.toml` after `make eco1-sources` has written its patched
+  copy, and the five checks again on `signoff/cfar_eco2.toml` after `make eco2-sources`
 - `make place`, the flow through synthesis, floorplan, scan swap, global placement, scan stitch and
   detailed placement, then `flow/check_placed.tcl` (no unconstrained endpoint, no SDC name that matches
   nothing, legal macros, every supply pin connected)
@@ -185,7 +226,7 @@ tools are installed, and calls it. `make ci` runs:
 - `tests/floorplan/check_floorplan.py` (the frozen outline, utilization on the L, the notch kept empty,
   pin sides, macro orientation, scan chains, routing layers)
 - the reference model's self-test and the four-state reset simulation (tests/reset_x), on the 1.1
-  sources and on the patched copy
+  sources and on the patched copies (the model on the 1.3 copy, whose model is patched)
 
 CI took 15.1 minutes on 7 cores (8 to 14), beside the release 1.2 run on the other 8, from a clean
 checkout of commit 16ff05d with an empty HOME (8.5 minutes on 8 cores at cb5edb4, before the ECO's
@@ -195,21 +236,29 @@ project's own checkout.
 
 ## Sign-off
 
-`make signoff` builds every stage that is out of date, from synthesis through routing with its ECO,
-the hold ECO, the hand-off database, the GDS and the hand-off views, then runs `signoff run signoff/cfar.toml` and
-the own checks, and then does the same for `cfar_eco1` on the ECO's database (`make CONFIG=cfar_eco1
-signoff-config` alone). The own checks are fanout on the cloned and hand-off databases, the scan shift simulation through all
-nine chains, SLVT share and utilization of the L, the stage slack table, the four-state reset
-simulation, the readback of the plain SDC against sign-off's worst slack, flat timing under a
-generated top beside the block alone, and the port-group slack. The target fails if the
-command or any own check fails. Stages rerun when the content of their inputs changes. From a clean
-checkout with an empty build folder the release 1.0 run took 2 hours 47 minutes on 8 cores, 112
-minutes of it in the route stage. In the release 1.1 run the stages through routing took 2 hours 10
-minutes and the rest, from the hold ECO to the last own check, about 50 minutes. The release 1.2 run
-(both configurations) took 5 hours 39 minutes on 8 cores: 2 hours 44 minutes through routing, 68
-minutes for the hold ECO, hand-off, views, sign-off and own checks of `cfar`, 45 minutes for the
-ECO's synthesis and stage, and 62 minutes for the rest of `cfar_eco1`. The ECO stage's detailed
-route needs about 26 GB: run nothing large beside it.
+`make signoff` builds every stage that is out of date and signs off the three configurations: release
+1.1 (`cfar`) from synthesis through routing with its ECO, the hold ECO, the hand-off database, the GDS
+and the hand-off views; the release 1.2 ECO on it (`cfar_eco1`); and the release 1.3 ECO on that
+(`cfar_eco2`). flow/signoff.sh schedules the steps on two sets of cores (stages on 0 to 7 at 8
+threads, sign-off runs and own checks beside them on 8 to 14 at 7) and writes
+build/schedule/schedule.log and a memory log. The three copies are synthesized side by side, nothing
+but own checks runs beside the two large detailed routes (the route stage's, 27 GB, and the release
+1.2 ECO's, 26 GB), and the sign-off runs go one after another, since each writes runs/signoff.csv
+with --record. `make CONFIG=NAME signoff-config` signs off one configuration alone.
+
+Each configuration gets `signoff run signoff/NAME.toml` and the own checks: fanout on the cloned and
+hand-off databases, the scan shift simulation through all nine chains, SLVT share and utilization of
+the L, the stage slack table, the four-state reset simulation, flat timing under a generated top beside
+the block alone, the readback of the plain SDC against sign-off's worst slack, and the port-group
+slack. The target fails if the command or any own check fails. Stages rerun when the content of their
+inputs changes.
+
+From a clean checkout with an empty build folder the release 1.0 run took 2 hours 47 minutes on 8
+cores, 112 minutes of it in the route stage. The release 1.2 run (two configurations, one after the
+other) took 5 hours 39 minutes: 2 hours 44 minutes through routing, 68 minutes for the rest of
+`cfar`, 45 minutes for the ECO's synthesis and stage, and 62 minutes for the rest of `cfar_eco1`. The
+release 1.2 ECO stage alone took 55 minutes, its detailed route 41. The release 1.3 ECO stage takes
+about 3 minutes and its check-only hold stage 5.
 
 ## Layout of the tree
 
