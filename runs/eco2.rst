@@ -275,8 +275,11 @@ revision bit).
 Not run
 -------
 
-- The release run of three configurations from an empty build folder, and ``signoff run --release``
-  on ``cfar_eco2``.
+- The release run of three configurations from an empty build folder.
+
+``signoff run signoff/cfar_eco2.toml --release -j 8`` on the same development build, after the
+schedule, gave ``SIGNOFF PASS cfar_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults``
+(the record check among the passed, against the rows that --record wrote).
 - The DRC deck ran on sign-off's sample of 116 of the 578 windows.
 - No mutant of the draw lies in the overrun logic; six hand edits of a scratch copy stand in
   (runs/mutants.rst).

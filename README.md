@@ -24,7 +24,8 @@ left runs/signoff.csv unchanged. The run is recorded in *Release 1.2 run* (runs/
 
 Release 1.3 (configuration `cfar_eco2`, DONE_OVERRUN and IDENT 0xCFA0_0103 on the spare cells) is
 signed off in a development build: `make signoff SIGNOFF_FLAGS=--record` on it at commit 101490b gave
-SIGNOFF PASS on `cfar`, `cfar_eco1` and `cfar_eco2` (28, 29 and 29 checks passed) with every own check
+SIGNOFF PASS on `cfar`, `cfar_eco1` and `cfar_eco2` (28, 29 and 29 checks passed) with every own check,
+and `signoff run signoff/cfar_eco2.toml --release` on that build gave SIGNOFF PASS (30 passed)
 (runs/eco2.rst). Its release run from an empty build folder has not been made, so the table and
 picture below stay those of release 1.2 (*Release 1.3* below; its layout picture is runs/eco2.png).
 
@@ -228,9 +229,9 @@ tools are installed, and calls it. `make ci` runs:
 - the reference model's self-test and the four-state reset simulation (tests/reset_x), on the 1.1
   sources and on the patched copies (the model on the 1.3 copy, whose model is patched)
 
-CI took 15.1 minutes on 7 cores (8 to 14), beside the release 1.2 run on the other 8, from a clean
-checkout of commit 16ff05d with an empty HOME (8.5 minutes on 8 cores at cb5edb4, before the ECO's
-checks). Later commits change only records and documents. In a
+CI took 15.8 minutes on 15 cores from a clean checkout of commit b5ebf0c with an empty HOME, with
+nothing else running (18.1 minutes on 7 cores at 101490b, beside the release 1.2 ECO's detailed route;
+15.1 minutes at 16ff05d, before the release 1.3 checks). Later commits change only records and documents. In a
 checkout without the locked limits beside it the lock check reads N/A; `signoff lock` passes in the
 project's own checkout.
 
