@@ -73,7 +73,8 @@ First review
      - medium
      - None. The view's figures are placeholders, and the sum never counts less than the requirement.
        The excess of about 28 mW is margin.
-     - Power and IR-drop checks in the first full sign-off run (not run yet)
+     - Power and IR-drop checks of every sign-off run; in the release 1.3 run 106.9 mW at TT and 0.81%
+       (VDD) and 0.96% (VSS) of drop on ``cfar_eco2`` (runs/release_1_3.rst)
    * - 9
      - The locked limits leave out latency, fanout, SLVT share and utilization, so a run that misses them
        could still pass.
@@ -217,7 +218,10 @@ found and fixed in the plan.
        measured memory as well as cores, with nothing large beside a detailed route. The release run
        starts at the start of a session.
      - The release 1.3 run record (runs/release_1_3.rst) with stage times, what ran side by side and the
-       memory peak. Not run yet.
+       memory peak: the one chain took 3 h 43 min, the schedule's steps peaked at 27.2 GB (the 1.2 ECO's
+       detailed route beside the 1.1 own checks), and two sign-off runs ran side by side. A third
+       sign-off run (``--release`` on ``cfar``), started by hand beside them, took memory to 46.5 GB,
+       and the kernel ended it by its OOM score; it was made again once they had ended.
    * - 15
      - The 1.2 incremental route moved 301 nets that the ECO did not touch (97 of them clock nets) and
        cost 0.96 ps of setup at SS and 0.70 ps of hold at FF. Release 1.2 has +12.6 ps of setup against
@@ -230,7 +234,8 @@ found and fixed in the plan.
        on setup at SS func under +12 ps as well as on FF hold under +6 ps.
      - The ECO record's count of untouched nets moved (aim 0) and the check-only hold stage on the ECO
        database, then sign-off setup and hold on ``cfar_eco2`` (runs/eco2.rst): no untouched net moved,
-       setup +12.6 ps at SS and hold +6.52 ps at FF in the development build.
+       setup +12.6 ps at SS and hold +6.52 ps at FF in the development build, and the same DEF and
+       figures in the release 1.3 run (runs/release_1_3.rst).
    * - 16
      - The 1.2 bench and the four-state reset simulation expect IDENT 0xCFA0_0102, and the reset
        simulation names the ``cfar_eco1`` configuration. The stage-slack check leaves out only flops
@@ -240,7 +245,8 @@ found and fixed in the plan.
      - Bench and reset-simulation patches in eco/eco2 with the 1.3 value, and the overrun checks inside
        an existing bench run. The stage table names the used spare flop in the hclk register stage.
      - The bench, the four-state reset simulation and the stage-slack check on ``cfar_eco2``, which
-       pass in the development build (runs/eco2.rst).
+       pass in the development build (runs/eco2.rst) and in the release 1.3 run
+       (runs/release_1_3.rst).
    * - 17
      - In release 1.2 the sign-off command's cells_added left out exactly the 16 revision ties with no
        connected pin. Moving minor bit 0 gives pair 0's TIEHI its first connection and leaves its TIELO
@@ -250,7 +256,7 @@ found and fixed in the plan.
        stay goals of 0, and cells_added and cells_removed are recorded, with the reason if they read 1.
      - An early ``signoff run --only frozen,goals`` on a database with only the tie move, and the frozen
        check on ``cfar_eco2`` (runs/eco2.rst). Both runs give cells_added 1 and cells_removed 1, and
-       base_layers 0 changes.
+       base_layers 0 changes, as do the sign-off runs of the release 1.3 run (runs/release_1_3.rst).
    * - 18
      - A handler reads STATUS, clears MAP_DONE and then reads HIT_COUNT. A map done at or just after the
        clear sets no DONE_OVERRUN, the handler reads the new map's count as the old one's, and the old

@@ -518,7 +518,7 @@ the minimum input and output delay. Output groups are taken from the sign-off ru
 input port only where it starts an endpoint's worst path, so input groups come from our own session
 with the same SDC, SPEF and corner, which matches sign-off on every output group.
 
-.. list-table:: Worst slack in func mode, ps, on the release 1.2 hand-off database (release 1.1 in brackets where it differs)
+.. list-table:: Worst slack in func mode, ps, on the release 1.3 hand-off database (release 1.2 in brackets where it differs)
    :header-rows: 1
 
    * - port group
@@ -526,28 +526,29 @@ with the same SDC, SPEF and corner, which matches sign-off on every output group
      - hold, SS
      - hold, FF
    * - ``s_axis`` inputs
-     - +61.2 (+60.4)
-     - +58.0 (+59.2)
-     - +8.6 (+9.5)
+     - +61.2
+     - +58.0
+     - +8.6
    * - ``s_axis_tready``
-     - +116.2 (+116.9)
-     - +294.7 (+293.7)
-     - +154.6 (+153.9)
+     - +116.1 (+116.2)
+     - +294.7
+     - +154.6
    * - ``m_axis`` outputs
-     - +71.1 (+72.1)
-     - +97.5 (+97.2)
+     - +71.1
+     - +97.5
      - +51.8
    * - AHB inputs
-     - +1,764.4 (+1,765.5)
-     - +35.0 (+34.7)
-     - +8.3 (+7.8)
+     - +1,764.4
+     - +34.4 (+35.0)
+     - +8.3
    * - AHB outputs
-     - +1,569.8 (+1,615.7)
-     - +116.9 (+116.8)
-     - +55.9 (+55.6)
+     - +1,565.0 (+1,569.8)
+     - +116.9
+     - +56.0 (+55.9)
 
-The figures are those of ``make port-slack`` in the release 1.2 run (runs/release_1_2.rst) on both
-configurations. The AHB outputs' setup now ends at ``hrdata[0]`` through the IDENT read terms.
+The figures are those of ``make port-slack`` in the release 1.3 run (runs/release_1_3.rst) on
+``cfar_eco2`` and ``cfar_eco1``; runs/release_1_2.rst gives those of release 1.1. The AHB outputs'
+setup ends at ``hrdata[0]`` through the IDENT read terms, whose bit 0 moved to its TIEHI in 1.3.
 
 The worst setup paths of ``s_axis_tready`` and ``m_axis_tvalid`` start at ``core_reset_sync``, whose
 output holds both low in reset.
@@ -559,12 +560,12 @@ must therefore not clock earlier than our mean arrival by more than that, so its
 must be balanced to the mean insertion delay above. The outputs change at least 51.8 ps after the mean
 arrival at FF, which is the hold the receiving flops can take.
 
-Inside the block the worst hold at FF is +6.5 ps in release 1.2, on the scan input of
+Inside the block the worst hold at FF is +6.5 ps in releases 1.2 and 1.3, on the scan input of
 ``bank_read_mux.row_outer_early[42]`` (+7.2 ps in release 1.1, on the scan input of
 ``stream_out.m_axis_tdata[12]``). Timed flat under a top, the block's internal hold and setup equal
-those of the block alone at SS and FF in both modes, to within 0.01 ps, in both releases
-(runs/flat_timing.rst). The measured flat-to-block hold difference is
-therefore 0 ps, in place of the 4 to 6 ps that the sign-off command's notes for this kit give, and the
+those of the block alone at SS and FF in both modes, to within 0.01 ps, in all three releases
+(runs/flat_timing.rst; for 1.3 the own checks of the release 1.3 run). The measured flat-to-block
+hold difference is therefore 0 ps, in place of the 4 to 6 ps that the sign-off command's notes for this kit give, and the
 top does not need to keep a hold margin for paths inside the block.
 
 Flat timing with a top

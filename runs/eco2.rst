@@ -260,7 +260,7 @@ route, with a CI run of the project on cores 8 to 14 beside it (12:50 to 13:08),
 schedule. A sign-off run alone on cores 8 to 14 peaked at 20.2 GB. The waiting on the main cores came
 from serializing the sign-off runs so that their --record writes could not meet. The command takes a
 lock on runs/signoff.csv for that write, so the schedule now lets two sign-off runs overlap
-(2 x 20 GB). That version of flow/signoff.sh has not run yet.
+(2 x 20 GB). That version of flow/signoff.sh ran in the release 1.3 run (runs/release_1_3.rst).
 
 --record added the 16 rows of ``cfar_eco2`` to runs/signoff.csv and left those of ``cfar`` and
 ``cfar_eco1`` unchanged. Every own check passed on ``cfar_eco2``: fanout on the 1.1 cloned and the 1.3
@@ -272,14 +272,17 @@ at SS and -0.01 ps at FF), and port slack. The port groups moved from release 1.
 but for the AHB outputs' setup (+1,569.8 to +1,565.0 ps at SS, through ``hrdata[0]``, the moved
 revision bit).
 
-Not run
--------
-
-- The release run of three configurations from an empty build folder.
-
 ``signoff run signoff/cfar_eco2.toml --release -j 8`` on the same development build, after the
 schedule, gave ``SIGNOFF PASS cfar_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults``
 (the record check among the passed, against the rows that --record wrote).
+
+The release 1.3 run (runs/release_1_3.rst), from an empty build folder at commit 89a789c, wrote the
+same ECO, held-net, hold-ECO and hand-off DEF, chain table and net lists as this development build,
+byte for byte, and ``make eco2-paths`` on its database printed the same path and leaf tables.
+
+Not run
+-------
+
 - The DRC deck ran on sign-off's sample of 116 of the 578 windows.
 - No mutant of the draw lies in the overrun logic; six hand edits of a scratch copy stand in
   (runs/mutants.rst).

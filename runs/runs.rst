@@ -222,3 +222,15 @@ cell area, which leaves the taps out.
      - PASS (116 windows), 0 router markers after four iterations
      - 8,574 (sign-off)
      - eco2.rst
+   * - release 1.3, one make signoff from an empty build folder
+     - 89a789c
+     - every stage of cfar, cfar_eco1 and cfar_eco2, the three signoff runs with --record and every own
+       check, then --release on all three; SIGNOFF PASS on these six runs (a first --release run on
+       cfar, beside two of them, was ended by the kernel for memory and made again)
+     - +12.6 (sign-off; cfar +13.6)
+     - 0
+     - +6.5 func and shift (FF; cfar +7.2)
+     - 0
+     - PASS (116 windows), 0 router markers
+     - 8,574 (sign-off)
+     - release_1_3.rst

@@ -7,69 +7,67 @@ SRAMs, takes every window sum from table corners and sends a 4-bit hit mask per 
 the beat that completes its windows. It is hardened as one flat ASAP7 block, top module `cfar`, for
 1.0 GHz at SS (0.63 V, 100 C), inside an L-shaped outline.
 
-![Routed cfar, release 1.2: SRAM row in the west arm, flops coloured by unit, spare groups framed in green](runs/eco1.png)
+![Routed cfar, release 1.3: SRAM row in the west arm, flops coloured by unit, spare groups framed in green, the used group spare_16 marked](runs/eco2.png)
 
-The picture is the routed hand-off database of the release 1.2 run (configuration `cfar_eco1`, the
-build of commit 306430d), drawn by flow/picture.py; drawn again from that run's database it equals
-the committed file byte for byte. runs/routed.png is the same view of release 1.1.
+The picture is the routed hand-off database of the release 1.3 run (configuration `cfar_eco2`, the
+build of commit 89a789c), drawn by flow/picture.py; drawn again from that run's database it equals
+the committed file byte for byte. runs/eco1.png is the same view of release 1.2 and runs/routed.png
+of release 1.1.
 
 ## Status
 
-Release 1.2 is signed off. One `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of commit
-306430d with an empty build folder built release 1.1 from the RTL (configuration `cfar`) and the ECO
-on its database (configuration `cfar_eco1`), and gave SIGNOFF PASS on both (28 and 29 checks passed,
-the rest not applicable), with every own check passing on both. `signoff run --release` on the same
-build then gave SIGNOFF PASS on `cfar` (29 passed) and on `cfar_eco1` (30 passed). It
-left runs/signoff.csv unchanged. The run is recorded in *Release 1.2 run* (runs/release_1_2.rst).
-
-Release 1.3 (configuration `cfar_eco2`, DONE_OVERRUN and IDENT 0xCFA0_0103 on the spare cells) is
-signed off in a development build: `make signoff SIGNOFF_FLAGS=--record` on it at commit 101490b gave
-SIGNOFF PASS on `cfar`, `cfar_eco1` and `cfar_eco2` (28, 29 and 29 checks passed) with every own check,
-and `signoff run signoff/cfar_eco2.toml --release` on that build gave SIGNOFF PASS (30 passed)
-(runs/eco2.rst). Its release run from an empty build folder has not been made, so the table and
-picture below stay those of release 1.2 (*Release 1.3* below; its layout picture is runs/eco2.png).
+Release 1.3 is signed off. One `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of commit
+89a789c with an empty build folder built release 1.1 from the RTL (configuration `cfar`), the release
+1.2 ECO on its database (`cfar_eco1`) and the release 1.3 ECO on that (`cfar_eco2`), and gave SIGNOFF
+PASS on all three (28, 29 and 29 checks passed, the rest not applicable), with every own check passing
+on each, and left runs/signoff.csv unchanged. `signoff run --release` on the same build then gave
+SIGNOFF PASS on `cfar` (29 passed), `cfar_eco1` (30 passed) and `cfar_eco2` (30 passed). The run is
+recorded in *Release 1.3 run* (runs/release_1_3.rst). Commits
+after 89a789c change only records and documents.
 
 One item stays open in signoff/pending. The eight reset synchronizer flops are kept off the scan
 chains (`full_scan`), because no ASAP7 scan flop has an asynchronous reset, and the faults on them and
-their reset gates are not testable by scan. In release 1.2 the 36 flops of the spare groups are off
-the chains too, with their clocks and inputs tied low until a metal-only ECO uses them.
+their reset gates are not testable by scan. Since release 1.2 the flops of the spare groups are off
+the chains too, with their clocks and inputs tied low until a metal-only ECO uses them: 36 in 1.2,
+and 35 in 1.3, whose DONE_OVERRUN register is a spare flop on chain 8.
 
 Hold at FF is +6.5 ps, over the +6 ps margin that release 1.1 set for the chip's flat timing. Timed
 flat under a generated top (`make flat-timing`, runs/flat_timing.rst), the block reads the same hold
 inside as alone, within 0.01 ps, in both modes.
 
-Every figure in the table comes from the release 1.2 run on `cfar_eco1`, and the figures of release
-1.1 in brackets from the same run on `cfar`, which equal those of the release 1.1 run. Figures that
-rest on the SRAM's typical-only view are estimates.
+Every figure in the table comes from the release 1.3 run on `cfar_eco2`. Figures in brackets are
+those of the same run on `cfar_eco1` (1.2) and `cfar` (1.1) where they differ; they equal those of the
+release 1.2 and 1.1 runs. Figures that rest on the SRAM's typical-only view are estimates.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| setup at SS with OCV, extracted, func | no negative slack at 1.0 ns; at least +12 ps for the ECO | +12.6 ps (+13.6) | sign-off |
-| setup at SS, shift | no negative slack at 10 ns | +1.13 ns (+1.17), hresetn to hrdata[0] | sign-off |
-| hold at FF, func and shift | no negative slack, +6 ps for the chip | +6.5 ps (+7.2) | sign-off |
-| hold at SS and TT, func and shift | no negative slack, for the ECO no lower than in 1.1 | +16.7 ps at SS, +10.8 ps at TT (+15.3, +10.1) | sign-off |
-| FF hold on the two new scan hops at `data_select[6]`, both modes | reported | +19.6 and +38.0 ps | hold ECO stage |
+| setup at SS with OCV, extracted, func | no negative slack at 1.0 ns; at least +12 ps for the ECOs | +12.6 ps (1.1: +13.6) | sign-off |
+| setup at SS, shift | no negative slack at 10 ns | +1.13 ns (1.1: +1.17), hresetn to hrdata[0] | sign-off |
+| hold at FF, func and shift | no negative slack, +6 ps for the chip | +6.5 ps (1.1: +7.2) | sign-off |
+| hold at SS and TT, func and shift | no negative slack, for the ECOs no lower than in 1.1 | +16.7 ps at SS, +10.8 ps at TT (1.1: +15.3, +10.1) | sign-off |
+| FF hold on the two new scan hops of 1.3, into and out of DONE_OVERRUN, both modes | at least +6 ps | +21.7 ps into it (from map_done) and +24.9 ps out (to hit_count[4]); the 1.2 hops at data_select[6] +19.6 and +38.0 ps | make eco2-paths |
+| paths into and out of DONE_OVERRUN | at least +12 ps setup at SS func, +6 ps hold at FF | setup at SS +1,842.5 ps into D and +1,924.3 ps from QN in func mode (+5,219.0 and +5,724.3 ps in shift); hold at FF +26.9 ps into D and +24.9 ps from QN in both modes | make eco2-paths |
 | recovery at SS | no negative slack | +906 ps | sign-off |
 | removal in shift mode | no negative slack | no removal arc | sign-off |
 | s_axis inputs | 380 ps budget | setup +61.2 ps at SS, hold +58.0 ps at SS and +8.6 ps at FF | make port-slack |
-| s_axis_tready | 380 ps budget | setup +116.2 ps at SS, hold +294.7 ps at SS and +154.6 ps at FF | make port-slack |
+| s_axis_tready | 380 ps budget | setup +116.1 ps at SS (1.2: +116.2), hold +294.7 ps at SS and +154.6 ps at FF | make port-slack |
 | m_axis outputs | 520 ps budget | setup +71.1 ps at SS, hold +97.5 ps at SS and +51.8 ps at FF | make port-slack |
-| AHB-Lite inputs | 1.8 ns budget | setup +1.76 ns at SS, hold +35.0 ps at SS and +8.3 ps at FF | make port-slack |
-| AHB-Lite outputs | 1.8 ns budget | setup +1.57 ns at SS (+1.62), hold +116.9 ps at SS and +55.9 ps at FF | make port-slack |
-| port registers against the mean clock arrival | 50 ps (5% of the period) | 36.9 ps at SS (36.7), none of 226 registers over | sign-off |
-| clock-pin slew at TT | 60 ps | 39.2 ps, none of 10,371 pins over | sign-off |
-| 1.1 cells moved; placement, pins and outline of 1.1 | none | cells_moved 0; frozen placement, pins and outline 0 changes | sign-off |
-| cells added, nets rerouted | reported | 329 new cells (sign-off's cells_added 313 leaves out the 16 ties with no connected pin); 97 nets added and 43 changed by the ECO, nets_rerouted 439 | sign-off, runs/eco1.rst |
-| tie cells with open outputs | 16 | 16 of 32 | runs/eco1.rst |
+| AHB-Lite inputs | 1.8 ns budget | setup +1.76 ns at SS, hold +34.4 ps at SS (1.2: +35.0) and +8.3 ps at FF | make port-slack |
+| AHB-Lite outputs | 1.8 ns budget | setup +1.565 ns at SS (1.2: +1.570, 1.1: +1.616), hold +116.9 ps at SS and +56.0 ps at FF (1.2: +55.9) | make port-slack |
+| port registers against the mean clock arrival | 50 ps (5% of the period) | 36.9 ps at SS (1.1: 36.7), none of 226 registers over | sign-off |
+| clock-pin slew at TT | 60 ps | 39.2 ps, none of 10,372 pins over | sign-off |
+| 1.2 cells moved or resized; base layers, pins and outline of 1.2, and its layers V4 to M9 | none | cells_moved 0, cells_resized 0; frozen base_layers, pins, outline and the ten layers 0 changes | sign-off |
+| cells added and removed, nets rerouted | reported | cells_added 1 and cells_removed 1 (the revision pair's two tie cells, whose connections changed; the database has the same cells), nets_rerouted 22: 9 new, 4 routed again, 8 branched, 1 removed; no untouched net rerouted (1.2: 301) | sign-off, runs/eco2.rst |
+| tie cells with open outputs | 16 | 16 of 32 (revision bit 0 on its TIEHI, the TIELO open) | runs/eco2.rst |
 | latency, one fixed value | at most 14 cycles | 14 on every mask beat, spread 0 | sign-off bench |
-| mutants, on the patched copy | 26 of 30, control 14 of 20 | 26 of 30 (28), control 15 of 20 | sign-off |
+| mutants, on the patched copy | 26 of 30, control 14 of 20 | 26 of 30 (1.1: 28), control 15 of 20 | sign-off |
 | coverage | 90% | 100% of lines and branches | sign-off |
 | cycles per 512-row map | at most 138,888 | 131,092 | sign-off bench, test=workload |
 | fanout of datapath flops | at most 24 sinks | 24 at most after cloning (159 flops, 506 copies) and on the hand-off database | make check-fanout |
 | SLVT share | at most 35% of cells | 6.1% of 53,198 routed cells | make metrics |
 | static IR drop, fed where the chip's M8 straps cross the M7 pins | 2% per rail | 0.81% VDD, 0.96% VSS | sign-off |
 | power at 1 GHz on the bench workload | reported | 106.9 mW at TT | sign-off |
-| size | about 50,000 placed cells | 53,198 cells after routing (52,869), 8,574.4 um2 (8,537.7); 43,820 after synthesis | sign-off |
+| size | about 50,000 placed cells | 53,198 cells after routing (1.1: 52,869), 8,574.4 um2 (1.1: 8,537.7); 44,229 after synthesis of the 1.3 copy (1.2: 43,820, 1.1: 44,075) | sign-off |
 | outline | L, W = 2H, notch 0.4W x 0.5H, die 57,500 to 57,502 um2 | 339.12 x 169.56 um, 57,501 um2 | sign-off goals |
 | utilization of the L core | 40 to 52% at the floorplan, 52 +/- 2% routed | 49.2% at the floorplan, 52.0% routed | make metrics |
 
@@ -101,13 +99,18 @@ hand-off database keeping base layers, pins, outline and the layers V4 to M9). W
   (flow/signoff.sh) that runs sign-off runs and own checks beside later stages, by cores and measured
   memory.
 
-In the development build (runs/eco2.rst) the ECO changed the masks M1 to M4 and their vias, with V4
-to M7 unchanged, and moved no figure of the table by more than rounding: setup at SS +12.6 ps func
-and +1.13 ns shift, hold at FF +6.5 ps in both modes, hold at SS +16.7 ps and at TT +10.8 ps. The new
-scan hops hold +21.7 and +24.9 ps at FF. No untouched net was rerouted (1.2: 301). Sign-off reads
-cells_added 1 and cells_removed 1 for the revision move's two tie cells, whose connections changed,
-while base_layers reads no change. The mutant draw on the 1.3 copy is 26 of 30 and 15 of 20 in
-control, with the survivors of 1.2.
+The release 1.3 run (runs/release_1_3.rst) wrote the same databases as the development build of
+runs/eco2.rst, DEF for DEF. The ECO changed the masks M1, V1, M2, V2, M3, V3 and M4 (the new wiring
+and the V1 enclosures on M1); V4 to M9 keep the masks of release 1.2, and `[frozen]` holds them. Setup
+at SS stays +12.6 ps in func mode, hold at FF +6.5 ps in both modes, hold at SS +16.7 ps and at TT
++10.8 ps. The figures that moved from 1.2 are the AHB outputs' setup at SS (+1,569.8 to +1,565.0 ps,
+hrdata[0]) and shift-mode setup to hrdata[0] (+1.1345 to +1.1295 ns), the bit whose revision input
+moved to its TIEHI on a new wire, the AHB inputs' hold at SS (+35.0 to +34.4 ps), s_axis_tready's
+setup (+116.2 to +116.1 ps) and the AHB outputs' hold at FF (+55.9 to +56.0 ps). The new scan hops
+hold +21.7 and +24.9 ps at FF. No untouched net was rerouted (1.2: 301).
+Sign-off reads cells_added 1 and cells_removed 1 for the revision move's two tie cells, whose
+connections changed, while base_layers reads no change. The mutant draw on the 1.3 copy is 26 of 30
+and 15 of 20 in control, the same survivors as 1.2 under new numbers.
 
 To build release 1.2, check out commit 306430d and run `make signoff` with an empty build folder.
 
@@ -244,8 +247,9 @@ and the hand-off views; the release 1.2 ECO on it (`cfar_eco1`); and the release
 threads, sign-off runs and own checks beside them on 8 to 14 at 7) and writes
 build/schedule/schedule.log and a memory log. The three copies are synthesized side by side, nothing
 but own checks runs beside the two large detailed routes (the route stage's, 27 GB, and the release
-1.2 ECO's, 26 GB), and the sign-off runs go one after another, since each writes runs/signoff.csv
-with --record. `make CONFIG=NAME signoff-config` signs off one configuration alone.
+1.2 ECO's, 26 GB), and at most two sign-off runs run at once (about 20 GB each at their peak; the
+command locks runs/signoff.csv while it writes a record). `make CONFIG=NAME signoff-config` signs
+off one configuration alone.
 
 Each configuration gets `signoff run signoff/NAME.toml` and the own checks: fanout on the cloned and
 hand-off databases, the scan shift simulation through all nine chains, SLVT share and utilization of
@@ -258,8 +262,12 @@ From a clean checkout with an empty build folder the release 1.0 run took 2 hour
 cores, 112 minutes of it in the route stage. The release 1.2 run (two configurations, one after the
 other) took 5 hours 39 minutes: 2 hours 44 minutes through routing, 68 minutes for the rest of
 `cfar`, 45 minutes for the ECO's synthesis and stage, and 62 minutes for the rest of `cfar_eco1`. The
-release 1.2 ECO stage alone took 55 minutes, its detailed route 41. The release 1.3 ECO stage takes
-about 3 minutes and its check-only hold stage 5.
+release 1.2 ECO stage alone took 55 minutes, its detailed route 41. The release 1.3 run (three
+configurations in one schedule, runs/release_1_3.rst) took 3 hours 43 minutes: 1 hour 54 minutes to
+the views of `cfar`, 37 minutes for the release 1.2 ECO stage, 20 minutes for the rest of both ECOs,
+and 51 minutes for the sign-off runs and own checks that were still running after the stages; its
+route stage took 5,487 s against 8,721 s in the release 1.2 run, for the same work and output. The
+release 1.3 ECO stage took 152 s and its check-only hold stage 243 s.
 
 ## Layout of the tree
 
