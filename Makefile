@@ -147,29 +147,32 @@ eco1:
 	$(MAKE) CONFIG=cfar_eco1 eco1
 endif
 
-# ECO 2 on the release 1.2 hand-off database: the netlist patch of eco/eco2/spares.tsv on spare cells and a revision
-# tie, routed by the held-net method. Nets whose pins change are routed again, or, where they only gained pins, keep
-# their wiring and gain a branch. Every other net keeps its wiring.
-ECO2_SCRIPTS := eco/eco2/spares.tsv flow/eco2.tcl flow/held_nets.py flow/held_route.tcl flow/held_merge.py \
-  flow/chain_table.py flow/compare_def.py
-ECO2_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+# Metal-only ECOs: a netlist patch (flow/metal_eco.tcl) on spare cells, tie cells and existing pins of a hand-off
+# database, routed by the held-net method. Nets whose pins change are routed again, or, where they only gained pins,
+# keep their wiring and gain a branch. Every other net keeps its wiring. Arguments: the ECO's name, the configuration
+# whose hand-off database it starts from, and the patch.
+METAL_ECO_SCRIPTS := flow/metal_eco.tcl flow/held_nets.py flow/held_route.tcl flow/held_merge.py flow/chain_table.py \
+  flow/compare_def.py
+ECO_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+metal_eco = $(call stage,$(1),build/$(2)/handoff.odb $(BUILD)/synth.v $(3) $(METAL_ECO_SCRIPTS) $(STAGE_SCRIPTS),$(BUILD)/$(1).odb, \
+	  CFAR_ECO=$(1) CFAR_ECO_PATCH=$(3) CFAR_STAGE_INPUT=../$(2)/handoff.odb $(BACKEND_OPENROAD) flow/metal_eco.tcl && \
+	  $(PYTHON) flow/held_nets.py hold --lef $(ECO_LEF) --branch $(BUILD)/$(1)_branches.txt \
+	    $(BUILD)/$(1)_placed.def $(BUILD)/$(1)_nets.txt $(BUILD)/$(1)_held.def && \
+	  CFAR_HELD_DEF=$(BUILD)/$(1)_held.def CFAR_HELD_ROUTED=$(BUILD)/$(1)_held_routed.def \
+	    CFAR_HELD_DRC=$(BUILD)/reports/$(1)_held_drc.rpt $(BACKEND_OPENROAD) flow/held_route.tcl && \
+	  $(PYTHON) flow/held_nets.py splice --branch $(BUILD)/$(1)_branches.txt $(BUILD)/$(1)_placed.def \
+	    $(BUILD)/$(1)_held_routed.def $(BUILD)/$(1)_nets.txt $(BUILD)/$(1).def && \
+	  taskset -c $(BACKEND_CPUS) openroad -python -no_init -exit flow/held_merge.py $(BUILD)/$(1)_placed.odb $(BUILD)/$(1).def \
+	    $(BUILD)/$(1)_wired_nets.txt $(BUILD)/$(1).odb && \
+	  taskset -c $(BACKEND_CPUS) openroad -python -no_init -exit flow/chain_table.py $(BUILD)/$(1).odb $(BUILD)/scan_chains.tsv && \
+	  taskset -c $(BACKEND_CPUS) $(PYTHON) flow/compare_def.py build/$(2)/handoff.def $(BUILD)/$(1).def \
+	    $(BUILD)/reports/$(1)_changes.rpt)
 
+# ECO 2 on the release 1.2 hand-off database: the patch of eco/eco2/spares.tsv on spare cells and a revision tie.
 ifeq ($(CONFIG),cfar_eco2)
 eco2: eco2-synth
 	$(MAKE) CONFIG=cfar_eco1 handoff
-	$(call stage,eco2,build/cfar_eco1/handoff.odb $(BUILD)/synth.v $(ECO2_SCRIPTS) $(STAGE_SCRIPTS),$(BUILD)/eco2.odb, \
-	  CFAR_ECO2_PATCH=eco/eco2/spares.tsv CFAR_STAGE_INPUT=../cfar_eco1/handoff.odb $(BACKEND_OPENROAD) flow/eco2.tcl && \
-	  $(PYTHON) flow/held_nets.py hold --lef $(ECO2_LEF) --branch $(BUILD)/eco2_branches.txt \
-	    $(BUILD)/eco2_placed.def $(BUILD)/eco2_nets.txt $(BUILD)/eco2_held.def && \
-	  CFAR_HELD_DEF=$(BUILD)/eco2_held.def CFAR_HELD_ROUTED=$(BUILD)/eco2_held_routed.def \
-	    CFAR_HELD_DRC=$(BUILD)/reports/eco2_held_drc.rpt $(BACKEND_OPENROAD) flow/held_route.tcl && \
-	  $(PYTHON) flow/held_nets.py splice --branch $(BUILD)/eco2_branches.txt $(BUILD)/eco2_placed.def \
-	    $(BUILD)/eco2_held_routed.def $(BUILD)/eco2_nets.txt $(BUILD)/eco2.def && \
-	  taskset -c $(BACKEND_CPUS) openroad -python -no_init -exit flow/held_merge.py $(BUILD)/eco2_placed.odb $(BUILD)/eco2.def \
-	    $(BUILD)/eco2_wired_nets.txt $(BUILD)/eco2.odb && \
-	  taskset -c $(BACKEND_CPUS) openroad -python -no_init -exit flow/chain_table.py $(BUILD)/eco2.odb $(BUILD)/scan_chains.tsv && \
-	  taskset -c $(BACKEND_CPUS) $(PYTHON) flow/compare_def.py build/cfar_eco1/handoff.def $(BUILD)/eco2.def \
-	    $(BUILD)/reports/eco2_changes.rpt)
+	$(call metal_eco,eco2,cfar_eco1,eco/eco2/spares.tsv)
 else
 eco2:
 	$(MAKE) CONFIG=cfar_eco2 eco2

@@ -46,8 +46,15 @@ set_output_delay {*}$bus_outside -max [expr {0.5 * $hclk_period}] [get_ports {sc
 set_output_delay {*}$bus_outside -min 0 [get_ports {scan_out[8]}]
 
 # RESETS
-# rst_core_n and hresetn are asynchronous and reach only the reset synchronizers of both domains. One clk_core period
-# bounds their spread so that both domains see a reset within a cycle of each other.
+# rst_core_n and hresetn are asynchronous to both clocks. Each pin clears the two flops of its own domain's reset
+# synchronizer (core_reset_sync, bus_reset_sync) through their asynchronous resets, and enters the other domain's view
+# of that reset (bus_core_reset_sync in hclk, core_bus_reset_sync in clk_core). From release 1.4 each view is a
+# two-flop synchronizer whose first stage takes the pin at its D pin, so that with the scan bypass off each pin reaches
+# three flop pins and nothing else, and each view asserts and releases at edges of its own clock. In releases 1.1 to
+# 1.3 the pin also cleared the view's two flops asynchronously, so that the view asserted with the pin in logic of the
+# domain that keeps running; those paths pass through the flops' reset-to-output arcs and are bounded only by this
+# delay, not timed against the running domain's clock. One clk_core period bounds the pins' spread to the flops that
+# they reach.
 set_max_delay -ignore_clock_latency $clk_core_period -from [get_ports {rst_core_n hresetn}]
 # Asynchronous inputs have no hold relation to either clock.
 set_false_path -hold -from [get_ports {rst_core_n hresetn}]

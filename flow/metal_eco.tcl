@@ -1,6 +1,12 @@
+# Metal-only ECO on a hand-off database: the netlist patch CFAR_ECO_PATCH (instance, pin and net, tab-separated)
+# is applied to spare and tie cells and to existing cells' pins, and the nets to route again or to branch are listed
+# for the held-net route. Files and messages take the ECO's name, CFAR_ECO (eco2 for release 1.3, eco3 for 1.4).
 source [file join [file dirname [info script]] load.tcl]
 set reports $build/reports
 file mkdir $reports
+set eco $::env(CFAR_ECO)
+set eco_label [string toupper $eco]
+set patch_file $::env(CFAR_ECO_PATCH)
 
 # NETLIST PATCH
 # Spare cells and tie cells are dont_touch, which OpenDB enforces on every connection, so each is released for its
@@ -8,7 +14,7 @@ file mkdir $reports
 set changed_nets [dict create]
 set lost_pins [dict create]
 set new_pins [dict create]
-set patch [open $::env(CFAR_ECO2_PATCH)]
+set patch [open $patch_file]
 set line_number 0
 set edits 0
 while {[gets $patch line] >= 0} {
@@ -16,16 +22,16 @@ while {[gets $patch line] >= 0} {
   if {[string match "#*" $line] || [string trim $line] eq "" || $line eq "instance\tpin\tnet"} continue
   set fields [split $line \t]
   if {[llength $fields] != 3} {
-    error "ECO2: $::env(CFAR_ECO2_PATCH):$line_number: want instance, pin and net"
+    error "$eco_label: $patch_file:$line_number: want instance, pin and net"
   }
   lassign $fields inst_name pin_name net_name
   set inst [$block findInst $inst_name]
   if {$inst eq "NULL"} {
-    error "ECO2: $::env(CFAR_ECO2_PATCH):$line_number: no instance $inst_name"
+    error "$eco_label: $patch_file:$line_number: no instance $inst_name"
   }
   set iterm [$inst findITerm $pin_name]
   if {$iterm eq "NULL"} {
-    error "ECO2: $::env(CFAR_ECO2_PATCH):$line_number: no pin $pin_name on $inst_name"
+    error "$eco_label: $patch_file:$line_number: no pin $pin_name on $inst_name"
   }
   set kept [$inst isDoNotTouch]
   $inst setDoNotTouch 0
@@ -54,7 +60,7 @@ while {[gets $patch line] >= 0} {
   incr edits
 }
 close $patch
-puts "ECO2 netlist patch: $edits pins, [dict size $changed_nets] nets"
+puts "$eco_label netlist patch: $edits pins, [dict size $changed_nets] nets"
 
 # A net left without connections goes, as the open tie outputs of release 1.2 have none.
 foreach name [dict keys $changed_nets] {
@@ -66,7 +72,7 @@ foreach name [dict keys $changed_nets] {
     odb::dbNet_destroy $net
     dict unset changed_nets $name
     dict unset lost_pins $name
-    puts "ECO2 net $name has no connection left and is removed"
+    puts "$eco_label net $name has no connection left and is removed"
   }
 }
 
@@ -78,8 +84,8 @@ proc centre {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-set routed [open $build/eco2_nets.txt w]
-set branched [open $build/eco2_branches.txt w]
+set routed [open $build/${eco}_nets.txt w]
+set branched [open $build/${eco}_branches.txt w]
 set routed_count 0
 set branched_count 0
 foreach name [lsort [dict keys $changed_nets]] {
@@ -110,7 +116,7 @@ foreach name [lsort [dict keys $changed_nets]] {
     }
   }
   if {$tap eq ""} {
-    error "ECO2: net $name has no old pin to branch from"
+    error "$eco_label: net $name has no old pin to branch from"
   }
   foreach iterm [concat [list $tap] $added] {
     puts $branched "$name [[$iterm getInst] getName] [[$iterm getMTerm] getName]"
@@ -119,10 +125,10 @@ foreach name [lsort [dict keys $changed_nets]] {
 }
 close $routed
 close $branched
-set wired [open $build/eco2_wired_nets.txt w]
+set wired [open $build/${eco}_wired_nets.txt w]
 puts $wired [join [lsort [dict keys $changed_nets]] \n]
 close $wired
-puts "ECO2 nets: $routed_count routed again, $branched_count branched"
+puts "$eco_label nets: $routed_count routed again, $branched_count branched"
 
-write_db $build/eco2_placed.odb
-write_def $build/eco2_placed.def
+write_db $build/${eco}_placed.odb
+write_def $build/${eco}_placed.def
