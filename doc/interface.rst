@@ -54,8 +54,9 @@ field                         content
 A row is 256 beats with no cycle between them. A beat with ``tuser[1]`` set is a map start whatever
 ``tuser[0]`` holds. Rows may be separated by gaps of any length, and so may maps. ``s_axis_tready`` is
 high while the core is armed and out of reset, and falls in the cycle after a map boundary at which a
-STOP is applied. It is low in core reset and until a START has been applied after it. Beats that
-break the framing rules are still accepted and are discarded.
+STOP is applied, or, with no map in progress, in the cycle after the core captures the STOP. It is low
+in core reset and until a START has been applied after it. Beats that break the framing rules are still
+accepted and are discarded.
 
 Hit-mask stream
 ---------------
@@ -75,9 +76,9 @@ mask beat is transferred 14 clk_core edges after the transfer of its completing 
 (framing error) gives the beats that completed before the error, and no tlast.
 
 While ``m_axis_tvalid`` is low, ``m_axis_tdata`` and ``m_axis_tlast`` carry no beat and the receiver
-ignores them. Between maps they hold still: the output stage is clock-gated, so once no map is in
-flight and its drain has ended they keep their last values. They are undefined from power-up until the
-first mask beat.
+ignores them. Between maps they hold still: the output stage is clock-gated, so once no map is in flight
+and its drain has ended they keep the values that they have when the drain ends, which need not be those
+of the last mask beat. They are undefined from power-up until the first mask beat.
 
 Registers
 ---------
@@ -248,7 +249,8 @@ listed here with its outcome.
      - The old map ends with FRAME_ERROR, and the beat is row 0, beat 0 of a new map that uses the new
        set.
    * - Map start at the edge where a waiting STOP is applied with no map in progress
-     - The beat is transferred and discarded, and the core disarms.
+     - Not transferred, because ``s_axis_tready`` is low from the cycle after the capture. The beat stays
+       on the bus, and the core disarms.
    * - Map start at the edge where a waiting START is applied with no map in progress
      - The beat begins a map that uses the new set.
    * - Framing error at the same edge as a virtual beat of the map's last completed row

@@ -223,10 +223,10 @@ is then taken. The hold does not look at the write data, which keeps ``hwdata`` 
 ``hreadyout`` path. Commands therefore reach the core in the order written. The bound on the
 wait states is given in *Woolerwater-CFAR interface*.
 
-The core captures a command into its own command register and acknowledges at once. The exception is
-the time while it applies a command, from the boundary to the set switch, when the request waits
-(at most DRAIN_CYCLES plus a few cycles). A newer command replaces one still waiting in the core, so
-the last accepted command decides.
+The core captures a command into its own command register and acknowledges at once. The exception is the
+time while it applies a command, from the boundary until DRAIN_CYCLES after it, for START and STOP
+alike, when the request waits (at most DRAIN_CYCLES plus a few cycles). A newer command replaces one
+still waiting in the core, so the last accepted command decides.
 
 Map boundary
 ~~~~~~~~~~~~
@@ -242,7 +242,9 @@ START     The core is (or stays) armed. The new set becomes the set in use DRAIN
           boundary, once the mask beats already in the pipeline have left. A map start at the
           boundary edge begins a map that uses the new set.
 STOP      The core disarms. ``s_axis_tready`` is low from the cycle after the boundary. A map start
-          transferred at the boundary edge is discarded.
+          transferred at the boundary edge is discarded. With no map in progress ``s_axis_tready`` is
+          already low from the cycle after the capture edge, so no beat is transferred at the boundary
+          edge.
 ========  ===========================================================================================
 
 DRAIN_CYCLES = K_MAX + 16 with K_MAX = (CO_MAX+3)/4, which is 22 at TRAIN_SPAN 49. The old map's last
@@ -256,9 +258,10 @@ map start cannot slip in.
 Status
 ~~~~~~
 
-PENDING is high while the crossing is busy or the core holds a command that it has not applied. ARMED
-is the core's armed flag. Both are levels synchronized into hclk, so they follow the core two or three
-hclk cycles late.
+PENDING is high while the crossing is busy or the core holds a command that it has not applied or
+applied less than DRAIN_CYCLES ago. ARMED is the core's armed flag. PENDING rises at the edge that ends
+the data phase of the CTRL write that sends a command. Its fall and ARMED follow the core two or three
+hclk cycles late, because they are levels synchronized into hclk.
 
 MAP_DONE, FRAME_ERROR, CONFIG_ERROR and, from release 1.3, DONE_OVERRUN (bit 5) are sticky bits that
 software clears by a W1C write, and an event at the same edge wins over the clear. DONE_OVERRUN tells
@@ -299,6 +302,7 @@ After START from idle, and after a framing error, the core waits for a map start
 start are accepted and discarded without an error. After a completed map the core also waits for a map
 start, but there a beat without one is a framing error (more rows than MAP_ROWS). It is discarded, and
 the core then waits as after any framing error, so further beats without a map start raise no error.
+Idle means not armed. A START applied while the core is armed keeps the wait that it finds.
 
 Inside a map, each of these is a framing error:
 
