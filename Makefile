@@ -3,8 +3,8 @@ SHELL := /bin/bash
 
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
-# Release 1.1 is the configuration cfar. Release 1.2 (cfar_eco1) is an ECO on its hand-off database, and release 1.3
-# (cfar_eco2) a metal-only ECO on that of release 1.2.
+# Release 1.1 is the configuration cfar. Release 1.2 (cfar_eco1) is an ECO on its hand-off database, release 1.3
+# (cfar_eco2) a metal-only ECO on that of release 1.2, and release 1.4 (cfar_eco3) a metal-only ECO on that of 1.3.
 CONFIG ?= cfar
 BUILD := build/$(CONFIG)
 LOGS := $(BUILD)/logs
@@ -96,17 +96,19 @@ route: cts
 # Hold ECO on the routed database, in rounds timed on extracted parasitics as sign-off times them. What it changed
 # comes from comparing the DEF before and after it.
 # On the metal-only ECO the stage only checks (CFAR_HOLD_CHECK_ONLY=1), since no cell may change there.
-.PHONY: eco_hold eco1 eco2
+.PHONY: eco_hold eco1 eco2 eco3
 ifeq ($(CONFIG),cfar_eco1)
 HOLD_INPUT := eco1
 else ifeq ($(CONFIG),cfar_eco2)
 HOLD_INPUT := eco2
+else ifeq ($(CONFIG),cfar_eco3)
+HOLD_INPUT := eco3
 else
 HOLD_INPUT := final
 endif
-HOLD_CHECK_ONLY := $(if $(filter cfar_eco2,$(CONFIG)),1,0)
+HOLD_CHECK_ONLY := $(if $(filter cfar_eco2 cfar_eco3,$(CONFIG)),1,0)
 
-eco_hold: $(if $(filter cfar_eco1 cfar_eco2,$(CONFIG)),$(HOLD_INPUT),route)
+eco_hold: $(if $(filter cfar_eco1 cfar_eco2 cfar_eco3,$(CONFIG)),$(HOLD_INPUT),route)
 	$(call stage,eco_hold,$(BUILD)/$(HOLD_INPUT).odb flow/eco_hold.tcl flow/hold_timing.tcl flow/copy_timing.tcl flow/extract.tcl flow/compare_def.py constraints/cfar_shift.sdc $(BACKEND_SCRIPTS) $(KIT_SEQUENTIAL),$(BUILD)/eco_hold.odb, \
 	  $(KIT_COPY) && \
 	  CFAR_HOLD_CHECK_ONLY=$(HOLD_CHECK_ONLY) CFAR_STAGE_INPUT=$(HOLD_INPUT).odb $(BACKEND_OPENROAD) flow/eco_hold.tcl && \
@@ -178,6 +180,17 @@ eco2:
 	$(MAKE) CONFIG=cfar_eco2 eco2
 endif
 
+# ECO 3 on the release 1.3 hand-off database: the peer reset views' flops and two gates of the command crossing
+# rewired, and the revision ties moved, by the patch of eco/eco3/rewire.tsv.
+ifeq ($(CONFIG),cfar_eco3)
+eco3: eco3-synth
+	$(MAKE) CONFIG=cfar_eco2 handoff
+	$(call metal_eco,eco3,cfar_eco2,eco/eco3/rewire.tsv)
+else
+eco3:
+	$(MAKE) CONFIG=cfar_eco3 eco3
+endif
+
 # The hand-off database names nets apart from instances, so that its netlist can be read.
 handoff: eco_hold
 	$(call stage,handoff,$(BUILD)/eco_hold.odb flow/handoff.tcl flow/extract.tcl,$(BUILD)/handoff.odb, \
@@ -205,20 +218,24 @@ SIGNOFF_CORES ?= 6
 
 FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
-function: $(if $(filter cfar_eco1,$(CONFIG)),eco1-sources) $(if $(filter cfar_eco2,$(CONFIG)),eco2-sources)
+function: $(if $(filter cfar_eco1,$(CONFIG)),eco1-sources) $(if $(filter cfar_eco2,$(CONFIG)),eco2-sources) $(if $(filter cfar_eco3,$(CONFIG)),eco3-sources)
 	signoff run signoff/$(CONFIG).toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES) \
 	  --out build/ci/function_$(CONFIG)
 
-# Mutants and coverage run on the first and the last configuration only, to keep CI within its time. Release 1.2
-# gets the lock, design and bench checks.
+# Mutants and coverage run on the first and the last configuration only, to keep CI within its time. Releases 1.2
+# and 1.3 get the lock, design and bench checks.
 function-all:
 	$(MAKE) CONFIG=cfar function
 	$(MAKE) CONFIG=cfar_eco1 function FUNCTION_CHECKS=lock,design,bench
-	$(MAKE) CONFIG=cfar_eco2 function
+	$(MAKE) CONFIG=cfar_eco2 function FUNCTION_CHECKS=lock,design,bench
+	$(MAKE) CONFIG=cfar_eco3 function
 
 ifeq ($(CONFIG),cfar_eco2)
 model-test: eco2-sources
 	$(PYTHON) $(ECO2_SOURCES)/model/cfar_model.py --self-test
+else ifeq ($(CONFIG),cfar_eco3)
+model-test: eco3-sources
+	$(PYTHON) $(ECO3_SOURCES)/model/cfar_model.py --self-test
 else
 model-test:
 	$(PYTHON) model/cfar_model.py --self-test
@@ -230,6 +247,9 @@ reset-x: eco1-sources
 else ifeq ($(CONFIG),cfar_eco2)
 reset-x: eco2-sources
 	$(ECO2)/src/tests/reset_x/run.sh $(ECO2)/src/rtl
+else ifeq ($(CONFIG),cfar_eco3)
+reset-x: eco3-sources
+	$(ECO3)/src/tests/reset_x/run.sh $(ECO3)/src/rtl
 else
 reset-x:
 	tests/reset_x/run.sh
@@ -244,13 +264,14 @@ early: place
 picture: place
 	openroad -python -no_init -exit flow/picture.py $(BUILD)/placed.odb runs/placed.png
 
-# The sign-off function checks of the three configurations, one after the other, and the flow run side by side: 6
+# The sign-off function checks of the four configurations, one after the other, and the flow run side by side: 6
 # and 8 threads on 15 cores.
 ci:
 	$(MAKE) -j 2 function-all flow-checks
 	$(MAKE) model-test reset-x
 	$(MAKE) CONFIG=cfar_eco1 reset-x
 	$(MAKE) CONFIG=cfar_eco2 model-test reset-x
+	$(MAKE) CONFIG=cfar_eco3 model-test reset-x
 
 .PHONY: flow-checks
 flow-checks: place
@@ -294,7 +315,7 @@ views: handoff gds
 
 # The ECO keeps release 1.1's register cloning and floorplan, so those are judged on the 1.1 build, and its chain
 # table is traced from its own database.
-ifneq ($(filter cfar_eco1 cfar_eco2,$(CONFIG)),)
+ifneq ($(filter cfar_eco1 cfar_eco2 cfar_eco3,$(CONFIG)),)
 FANOUT_DATABASES := build/cfar/cloned.odb $(BUILD)/handoff.odb
 CHAIN_TABLE := $(BUILD)/scan_chains.tsv
 else
@@ -314,10 +335,14 @@ metrics: handoff
 	openroad -python -no_init -exit tests/metrics/check_metrics.py build/cfar/scan_swap.odb --floorplan
 	openroad -python -no_init -exit tests/metrics/check_metrics.py $(BUILD)/handoff.odb
 
-# Release 1.3 uses its patched stage table, which puts the spare flop that it uses into the hclk register stage.
+# Releases 1.3 and 1.4 use the patched stage table, which puts the spare flop of DONE_OVERRUN into the hclk register
+# stage.
 ifeq ($(CONFIG),cfar_eco2)
 stage-slack: handoff eco2-sources
 	CFAR_DATABASE=$(BUILD)/handoff.odb CFAR_SPEF=$(BUILD)/handoff.spef $(OPENROAD) $(ECO2_SOURCES)/tests/stage_slack/stage_slack.tcl
+else ifeq ($(CONFIG),cfar_eco3)
+stage-slack: handoff eco3-sources
+	CFAR_DATABASE=$(BUILD)/handoff.odb CFAR_SPEF=$(BUILD)/handoff.spef $(OPENROAD) $(ECO3_SOURCES)/tests/stage_slack/stage_slack.tcl
 else
 stage-slack: handoff
 	CFAR_DATABASE=$(BUILD)/handoff.odb CFAR_SPEF=$(BUILD)/handoff.spef $(OPENROAD) tests/stage_slack/stage_slack.tcl
@@ -372,12 +397,12 @@ flat-timing: views
 	else echo "FLAT FAIL: see the lines above and $(LOGS)/flat_*.log"; exit 1; fi
 
 # Everything from a clean checkout to GDS, then the sign-off command and our own checks, for release 1.1 and the
-# two ECOs on it. Each own check runs even when an earlier one fails, and the target fails if any did.
+# three ECOs on it. Each own check runs even when an earlier one fails, and the target fails if any did.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-fanout scan-shift metrics stage-slack reset-x readback flat-timing port-slack
 
-# make signoff runs the three configurations' stages, sign-off runs and own checks side by side as flow/signoff.sh
+# make signoff runs the four configurations' stages, sign-off runs and own checks side by side as flow/signoff.sh
 # schedules them; its log is build/schedule/schedule.log. make signoff-config does one configuration alone.
 .PHONY: signoff-config signoff-command
 signoff:
@@ -385,10 +410,10 @@ signoff:
 
 SIDE_CPUS ?= 8-14
 
-signoff-command: gds views $(if $(filter cfar_eco1,$(CONFIG)),eco1-sources) $(if $(filter cfar_eco2,$(CONFIG)),eco2-sources)
+signoff-command: gds views $(if $(filter cfar_eco1,$(CONFIG)),eco1-sources) $(if $(filter cfar_eco2,$(CONFIG)),eco2-sources) $(if $(filter cfar_eco3,$(CONFIG)),eco3-sources)
 	signoff run signoff/$(CONFIG).toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
-signoff-config: gds views $(if $(filter cfar_eco1,$(CONFIG)),eco1-sources) $(if $(filter cfar_eco2,$(CONFIG)),eco2-sources)
+signoff-config: gds views $(if $(filter cfar_eco1,$(CONFIG)),eco1-sources) $(if $(filter cfar_eco2,$(CONFIG)),eco2-sources) $(if $(filter cfar_eco3,$(CONFIG)),eco3-sources)
 	rm -f $(BUILD)/signoff.failed
 	signoff run signoff/$(CONFIG).toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || touch $(BUILD)/signoff.failed
 	for check in $(OWN_CHECKS); do \
@@ -400,7 +425,7 @@ signoff-config: gds views $(if $(filter cfar_eco1,$(CONFIG)),eco1-sources) $(if 
 # INTEGRATION FIGURES
 # These read the hand-off database, its SPEF and the sign-off output as they stand and never start a stage, so they
 # can be run on a database that was built elsewhere. They are not part of make signoff.
-.PHONY: clock-report port-slack eco2-paths
+.PHONY: clock-report port-slack eco2-paths eco3-paths
 
 clock-report:
 	for corner in SS FF; do \
@@ -428,6 +453,14 @@ eco2-paths:
 	    CFAR_DATABASE=$$build/handoff.odb CFAR_SPEF=$$build/handoff.spef CFAR_CORNER=$$corner \
 	      CFAR_LEAF=clknet_2_0__leaf_hclk_regs $(OPENROAD) tests/clocks/leaf_skew.tcl || exit 1; \
 	  done; \
+	done
+
+# Setup and hold in func mode at SS and FF of the paths that release 1.4 rewired: the reset pins into the views'
+# first flops, the views' own paths, the held set's gate enable and the command type's next state
+eco3-paths:
+	for corner in SS FF; do \
+	  CFAR_DATABASE=build/cfar_eco3/handoff.odb CFAR_SPEF=build/cfar_eco3/handoff.spef CFAR_CORNER=$$corner \
+	    $(OPENROAD) tests/sta/eco3_paths.tcl || exit 1; \
 	done
 
 # ECO 1 SOURCES
@@ -506,3 +539,40 @@ eco2-synth: eco2-sources
 	    WORK_HOME=$(ECO2_ORFS) "DONT_USE_CELLS=$(DONT_USE_CELLS)" $(ECO2_NETLIST) && \
 	  cp $(ECO2_NETLIST) $(ECO2)/synth.v && \
 	  cp $(ECO2_ORFS)/reports/asap7/cfar/base/synth_stat.txt $(ECO2)/synth_stat.txt,$(ECO2))
+
+# ECO 3 SOURCES
+# Release 1.4 builds from a copy with the patches of eco/eco1, eco/eco2 and eco/eco3 applied in that order, made
+# afresh each time like the release 1.3 copy.
+ECO3 := build/cfar_eco3
+ECO3_SOURCES := $(ECO3)/src
+ECO3_PATCHES := rtl.patch bench.patch reset_x.patch
+ECO3_JSON := designs/cfar_eco3.json
+ECO3_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO3_JSON)"))["files"]))')
+ECO3_ORFS := $(abspath $(ECO3))/orfs
+ECO3_NETLIST := $(ECO3_ORFS)/results/asap7/cfar/base/1_2_yosys.v
+
+.PHONY: eco3-sources eco3-synth
+
+eco3-sources:
+	rm -rf $(ECO3_SOURCES).new
+	mkdir -p $(ECO3_SOURCES).new/tests $(ECO3_SOURCES).new/flow
+	cp -r rtl tb sim model constraints $(ECO3_SOURCES).new/
+	cp -r tests/reset_x tests/stage_slack $(ECO3_SOURCES).new/tests/
+	cp flow/platform.tcl $(ECO3_SOURCES).new/flow/
+	cp eco/eco1/cfar_revision.v $(ECO3_SOURCES).new/rtl/
+	for patch in $(addprefix eco/eco1/,$(ECO1_PATCHES)) $(addprefix eco/eco2/,$(ECO2_PATCHES)) \
+	    $(addprefix eco/eco3/,$(ECO3_PATCHES)); do \
+	  test -f $$patch || { echo "eco3-sources: $$patch is missing"; exit 1; }; \
+	done
+	for patch in eco/eco1/*.patch eco/eco2/*.patch eco/eco3/*.patch; do \
+	  patch -d $(ECO3_SOURCES).new -p1 --forward --batch -i $(CURDIR)/$$patch || { echo "eco3-sources: $$patch failed"; exit 1; }; \
+	done
+	$(call swap_sources,$(ECO3_SOURCES))
+
+eco3-synth: eco3-sources
+	$(call stage_in,synth,$(ECO3_RTL) flow/config.mk $(CONSTRAINTS),$(ECO3)/synth.v, \
+	  rm -rf $(ECO3_ORFS) && \
+	  $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) DESIGN_JSON=$(abspath $(ECO3_JSON)) \
+	    WORK_HOME=$(ECO3_ORFS) "DONT_USE_CELLS=$(DONT_USE_CELLS)" $(ECO3_NETLIST) && \
+	  cp $(ECO3_NETLIST) $(ECO3)/synth.v && \
+	  cp $(ECO3_ORFS)/reports/asap7/cfar/base/synth_stat.txt $(ECO3)/synth_stat.txt,$(ECO3))

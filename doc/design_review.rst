@@ -274,6 +274,45 @@ clearing the bit and the core reset keeping it, an ungated hclk leaf for the reg
 gated by the read phase, one tie move on V1 and M2 for minor revision 3, the logic fitting in two spare
 groups, equivalence against the resynthesized copy with scan held off, and the retraced chain table.
 
+Release 1.4 findings
+--------------------
+
+Release 1.4 mends how each domain sees the other's reset, by a metal-only ECO on the release 1.3
+database. The first finding was raised against release 1.3, and the second came from working out the
+mend.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 19
+     - rst_core_n falls a few tens of ps before the hclk edge at which a map done is captured. hclk's
+       view of the core reset asserts through its flops' asynchronous clear, so the capture term changes
+       inside the setup window of its sinks. MAP_DONE, the HIT_COUNT clock gate and DONE_OVERRUN can
+       each take a different value, and software reads a count that belongs to no map. The same holds
+       for hresetn at the core's command capture (a mixed set is applied) and for ``hreadyout`` during a
+       CTRL write, which then falls between hclk edges.
+     - high
+     - The views are plain two-flop synchronizers of the other pin, so they assert and release at edges
+       of their own clock. Only the own synchronizers keep the asynchronous assertion.
+     - The reset race simulation (tests/reset_race/), which fails on the release 1.3 RTL and passes on
+       the release 1.4 RTL.
+   * - 20
+     - With the views synchronous, the core can still capture a command in the first clk_core edges
+       after hresetn falls. The bus reset cleared the command type and the held set at its first hclk
+       edge, so such a capture could take the defaults, a STOP nobody wrote, or a mix when that edge
+       falls inside the capture's setup window.
+     - high
+     - The command type and the held set change only when a command is taken. A take needs a free
+       crossing, so the core never captures while they change.
+     - The reset race simulation, whose command case sweeps hresetn's fall over the clk_core cycles
+       before the capture edge.
+
 Bench runs
 ----------
 

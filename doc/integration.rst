@@ -290,9 +290,11 @@ Slacks are those of this session, in func mode on the hand-off SPEF.
 Resets
 ------
 
-``rst_core_n`` and ``hresetn`` are active low and asynchronous. Each reaches a ``cfar_reset_sync``
-in both domains (asynchronous assertion, release after two edges of the clock), so both domains see
-either reset. The detail is in the specification's *Resets*.
+``rst_core_n`` and ``hresetn`` are active low and asynchronous. Each pin resets its own domain through
+a ``cfar_reset_sync`` (asynchronous assertion, release after two edges of the clock), and the other
+domain sees it through a two-flop synchronizer that asserts and releases two edges of that domain's
+clock after the pin (release 1.4; in releases 1.1 to 1.3 that view asserted with the pin). The detail
+is in the specification's *Resets*.
 
 .. list-table::
    :header-rows: 1
@@ -304,16 +306,19 @@ either reset. The detail is in the specification's *Resets*.
    * - ``rst_core_n``
      - 4 hclk periods (16 ns at 250 MHz), both clocks running
      - The core returns to idle and unarmed with the register defaults as its settings. Mask beats in
-       flight and events in flight are lost, ``s_axis_tready`` and ``m_axis_tvalid`` are low. Register
-       values are kept.
-     - AHB accesses go on during the reset. A CTRL write waits until hclk sees the core out of reset,
-       two hclk edges after the rise, and is then taken. The first ``s_axis`` transfer is possible once a
+       flight are lost, ``s_axis_tready`` and ``m_axis_tvalid`` are low. An event whose request hclk
+       has seen is still delivered whole at the first or second hclk edge after the fall, and later
+       ones are lost. Register values are kept.
+     - AHB accesses go on during the reset. From the second hclk edge after the fall, a CTRL write
+       waits until hclk sees the core out of reset, two hclk edges after the rise, and is then taken. A
+       CTRL write that ends at the first or second edge after the fall is taken and its command lost. The first ``s_axis`` transfer is possible once a
        START has been applied, when ``s_axis_tready`` rises.
    * - ``hresetn``
      - 4 hclk periods (16 ns at 250 MHz), both clocks running
      - The registers, STATUS and HIT_COUNT return to their defaults. The core keeps running on its
-       settings, stays armed and its mask beats leave normally. A command not yet captured by the core
-       and events in flight are lost.
+       settings, stays armed and its mask beats leave normally. A command that the core captures by the
+       second clk_core edge after the fall is kept whole. Other commands in the crossing and events in
+       flight are lost.
      - The first AHB address phase taken is the one sampled at the third hclk edge after hresetn rises.
        Streams are not interrupted.
 

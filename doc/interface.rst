@@ -212,14 +212,27 @@ listed here with its outcome.
      - Taken normally with the register values kept. A CTRL START is taken without further wait states
        if the crossing is free. STATUS reads ARMED 0 and PENDING 0.
    * - CTRL write while the core is in reset
-     - Wait states until hclk sees the core leave reset (two hclk edges after rst_core_n rises), then
-       taken. Other register accesses proceed during the core reset.
+     - Wait states from the second hclk edge after rst_core_n falls until hclk sees the core leave reset
+       (two hclk edges after rst_core_n rises), then taken. Other register accesses proceed during the
+       core reset. Each of these edges can be one later when the pin's edge falls in a flop's setup
+       window.
+   * - CTRL write whose data phase ends at the first or second hclk edge after rst_core_n falls
+     - Taken without wait states, because hclk does not see the core reset yet. The command is lost in
+       the crossing and PENDING clears. ``hreadyout`` changes only after hclk edges.
    * - hresetn falls during a held CTRL write
-     - The write is abandoned and ``hreadyout`` goes high. A command not yet captured by the core is
-       lost.
+     - The write is abandoned and ``hreadyout`` goes high. A command that the core captures by the
+       second clk_core edge after the fall is kept whole with its set. Any other command in the crossing
+       is lost.
+   * - CTRL write with START whose data phase ends at the first hclk edge after hresetn falls
+     - The write completes in reset. Its request may or may not be sent, and the core either captures
+       the whole written set or nothing of it.
    * - rst_core_n falls during a held CTRL write
      - The command in the crossing is lost, and the held write waits until the core leaves reset. It is
-       then taken.
+       then taken. If the crossing frees at the first or second hclk edge after the fall, the write is
+       taken there instead, and its command is lost too.
+   * - Map done or frame error reaching hclk as rst_core_n falls
+     - Delivered whole if hclk captures it at the first or second hclk edge after the fall (MAP_DONE,
+       HIT_COUNT and DONE_OVERRUN at one edge), otherwise lost whole.
    * - Event (map done or frame error) raised while the core sees the bus reset
      - Lost. STATUS and HIT_COUNT stay at their reset values. An event raised after the core's view of
        the reset has ended but before ``bus_reset`` ends is delivered once the bus reset ends.
@@ -261,8 +274,8 @@ listed here with its outcome.
    * - Core reset during a map
      - Mask beats in flight are lost, no event is raised, and no tlast is sent.
    * - Core reset with DONE_OVERRUN or MAP_DONE at 1
-     - Both are kept, with HIT_COUNT. The first map done after the reset with MAP_DONE still at 1 sets
-       DONE_OVERRUN.
+     - Both are kept, with HIT_COUNT, unless a map done is delivered at the start of the reset as
+       above. The first map done after the reset with MAP_DONE still at 1 sets DONE_OVERRUN.
    * - Bus reset during a map
      - The map continues and its mask beats leave. Its map done is lost if it falls in the reset.
    * - Bus reset with DONE_OVERRUN at 1

@@ -217,7 +217,8 @@ Ordered command crossing
 
 START and STOP share one four-phase request and acknowledge crossing. The command type and the held
 set stay stable while the request is high, and the core captures them only after its synchronized
-request. Every CTRL write that arrives while the crossing is busy (request or synchronized acknowledge
+request. They change only when a command is taken, and never by the bus reset, because the core can
+still capture them in the first clk_core edges after hresetn falls (see `Resets`_). Every CTRL write that arrives while the crossing is busy (request or synchronized acknowledge
 high), or while hclk sees the core in reset, is held with wait states until the crossing is free, and
 is then taken. The hold does not look at the write data, which keeps ``hwdata`` out of the
 ``hreadyout`` path. Commands therefore reach the core in the order written. The bound on the
@@ -340,29 +341,38 @@ Identification
 
 IDENT at 0x18 (word 6) tells software which release of the block it is talking to. It holds a fixed
 design code (0xCFA0) in bits 31:16, the major revision in bits 15:8 and the minor revision in bits
-7:0. Release 1.3 is revision 1.3, so IDENT reads 0xCFA00103, and release 1.2 read 0xCFA00102. The
-register is read-only and ignores writes. Releases 1.0 and 1.1 have no IDENT and read 0 at 0x18, as at
+7:0. Release 1.4 is revision 1.4, so IDENT reads 0xCFA00104. Releases 1.3 and 1.2 read 0xCFA00103 and
+0xCFA00102. The register is read-only and ignores writes. Releases 1.0 and 1.1 have no IDENT and read 0 at 0x18, as at
 every offset that they do not list.
 
 Each revision bit is driven by its own pair of tie cells (TIEHIx1_ASAP7_75t_R and
 TIELOx1_ASAP7_75t_R) placed side by side, and the bit net is joined to one of the two. A later
 release can therefore change the revision on V1 and M2 alone, because the tie outputs are M1 pins.
-Release 1.3 moves minor bit 0 from its TIELO to its TIEHI in this way.
+Release 1.3 moved minor bit 0 from its TIELO to its TIEHI in this way, and release 1.4 moves bits 0 and
+1 to their TIELO and bit 2 to its TIEHI.
 
 Resets
 ------
 
 Each domain has a reset synchronizer (``cfar_reset_sync``) that asserts asynchronously and releases
 after two edges of its clock, giving the synchronous active-high resets ``core_reset`` and
-``bus_reset``. These are the only flops with an asynchronous reset, and every other flop has a
-synchronous reset or none. Each domain also synchronizes the other domain's reset pin in the same way,
-to see the peer's reset.
+``bus_reset``. These four flops are the only ones with an asynchronous reset, and every other flop has
+a synchronous reset or none.
+
+Each domain also sees the other domain's reset, through a view (``bus_core_reset`` in hclk,
+``core_bus_reset`` in clk_core) that is a plain two-flop synchronizer of the other pin. The view is a
+term in logic that keeps running, such as the event capture, the CTRL write's wait and ``hreadyout`` in
+hclk and the command capture in clk_core. It therefore changes only at edges of its own clock, so that
+every register that it reaches takes the same value of it at an edge. The view asserts at the second
+edge of its clock after the pin falls and releases at the second edge after the pin rises. A pin edge
+inside a flop's setup window can add one edge to either.
 
 Each side treats the other's reset as the end of any handshake. It drops its request or acknowledge
 and forgets the transfer. After the peer's reset, a side takes a request from the other only once it
 has seen that request low, because the request may be left over from before. The core applies the
 same rule after its own reset. The hclk side does not after the bus reset: the core dropped its event
-requests when its view of the bus reset began, and that view ends about 2 ns after hresetn rises,
+requests at the edge after its view of the bus reset asserted, and that view ends about 2 ns after
+hresetn rises,
 before ``bus_reset`` ends, so a request seen high then is new and must be taken to avoid a deadlock.
 
 =============================  ==============================  ==============================
@@ -379,12 +389,21 @@ STATUS sticky bits, HIT_COUNT  kept                            0
 command in the crossing        lost, PENDING clears            lost unless the core has
                                                                captured it
 command waiting in the core    lost                            kept
-events in flight               lost                            lost
+events in flight               lost unless hclk has seen the   lost
+                               request (below)
 =============================  ==============================  ==============================
 
-Both resets together return everything to its default. An event is lost when it is raised while the
-core sees the bus reset, or is not yet acknowledged when hresetn falls. The core's view of the bus
-reset ends at the second clk_core edge after hresetn rises, while ``bus_reset`` ends two hclk edges
+Both resets together return everything to its default. Until its view of the other reset asserts, a
+domain goes on working with the other one. With hresetn alone, the core still captures a command
+whose request it has seen at the first or second clk_core edge after the fall, and keeps it. With
+rst_core_n alone, hclk still captures an event whose request it has seen at the first or second hclk
+edge after the fall, and delivers it whole (MAP_DONE, HIT_COUNT and DONE_OVERRUN at one edge), and a
+CTRL write that ends at one of those edges is taken without wait states and its command is then lost.
+Each of these edges can be one later, as above.
+
+An event is lost when it is not yet acknowledged when hresetn falls, or is raised before the core's
+view of the bus reset ends. The core's view of the bus reset ends at the second clk_core edge after
+hresetn rises, while ``bus_reset`` ends two hclk edges
 after. A map done is raised at the edge that transfers its tlast beat, so it is lost when that edge is
 the second clk_core edge after the rise or an earlier one, and kept from the third edge on. An event
 raised between the end of the core's view and the end of ``bus_reset`` reaches STATUS once the bus
@@ -399,15 +418,18 @@ Minimum reset length
 rst_core_n and hresetn must each stay low for at least 4 hclk periods (16 ns), with both clocks
 running. That covers:
 
-- the clock-gate latch. Every enable is ORed with the domain reset and passes the latch in the low
-  phase, so gated flops see a reset edge within two edges of their clock (2 ns for clk_core, 8 ns for
-  hclk).
-- both synchronizers. The own and the peer synchronizer assert at once, so both domains see the reset
-  from the falling pin.
-- the peer's detection. For rst_core_n, the core drops its acknowledge at its first edge, hclk drops its
-  request at its first edge (4 ns), the core sees the request low two clk_core edges later, and hclk sees
-  the acknowledge low two hclk edges later. Everything is settled within 3 hclk periods (12 ns), one
-  period before the reset ends. The hresetn case is the same with the roles swapped.
+- the clock-gate latch. Every enable but the held set's is ORed with the domain reset and passes the
+  latch in the low phase, so gated flops see a reset edge within two edges of their clock (2 ns for
+  clk_core, 8 ns for hclk). The held set is not cleared by the reset.
+- both synchronizers. The own one asserts with the pin. The other domain's view asserts at the second
+  or third edge of its clock, 3 ns after the fall in clk_core and 12 ns in hclk at the latest.
+- the peer's detection. For rst_core_n, the core drops its acknowledge and its event requests at its
+  first edge, and hclk sees them low two or three hclk edges later (12 ns). hclk drops its request and
+  its own handshake state at the edge after its view asserts, the fourth hclk edge at the latest
+  (16 ns), which the pin still covers. The core sees that request low two or three clk_core edges
+  later, which the rule about seeing a request low covers even after the core reset has ended. For
+  hresetn, the core's view asserts by 3 ns and the core drops its side by 4 ns, while hclk stays in its
+  own reset for the whole pulse.
 
 A shorter pulse can leave a request high that the other side never saw fall, which is why the rule
 about seeing a request low exists. The minimum length makes sure it never blocks a handshake.
@@ -434,13 +456,15 @@ Crossings
 Every crossing is a two-flop ``cfar_sync`` on a level: the command request into clk_core and its
 acknowledge back, each event's request and acknowledge, and the ARMED and PENDING levels. Command and
 event data are held stable while their request is high and are captured only after the synchronized
-request. The reset pins reach both domains through ``cfar_reset_sync``.
+request. Each reset pin clears its own domain's ``cfar_reset_sync`` asynchronously and reaches the
+other domain only at the D pin of the first flop of that domain's view.
 
 Clock gating
 ~~~~~~~~~~~~
 
 Every gate is a ``cfar_clock_gate`` (ICGx1_ASAP7_75t_R). Its test enable is ``scan_en``, and every
-functional enable is ORed with its domain's internal reset so that synchronous resets see clock edges.
+functional enable but the held set's is ORed with its domain's internal reset so that synchronous
+resets see clock edges.
 
 ========  ===========================================  ==========================================
 domain    gated registers                              enable
@@ -450,6 +474,7 @@ clk_core  detection pipeline (corner, window, output)  a map or its drain in fli
 clk_core  table builder                                a map in flight
 clk_core  settings in use                              settings change
 hclk      register file                                register write
+hclk      held set                                     START taken
 hclk      event capture                                event taken
 ========  ===========================================  ==========================================
 
@@ -462,7 +487,9 @@ so they need no lockup latches. SDFH has only a QN output, so the data inverts f
 a chain. No chain ends on a synchronizer's first stage, to keep that stage's output short and lightly
 loaded.
 
-The reset synchronizer flops are not on chains, because no ASAP7 scan flop has an asynchronous reset.
+The eight reset synchronizer flops are not on chains. The own synchronizers' flops need an
+asynchronous reset, which no ASAP7 scan flop has. The views' flops have no reset, but they are cells with
+an asynchronous reset pin tied inactive, because release 1.4 changed them in metal only.
 In scan_mode each synchronizer's output follows its pin, so during shift rst_core_n and hresetn are
 held high. The scan ports stand in the RTL with ``scan_out`` tied low.
 

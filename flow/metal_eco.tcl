@@ -33,6 +33,15 @@ while {[gets $patch line] >= 0} {
   if {$iterm eq "NULL"} {
     error "$eco_label: $patch_file:$line_number: no pin $pin_name on $inst_name"
   }
+  # "=PIN" names the net of another pin of the same cell, which turns a two-input gate into a buffer or an inverter
+  # of that input.
+  if {[string index $net_name 0] eq "="} {
+    set source [$inst findITerm [string range $net_name 1 end]]
+    if {$source eq "NULL" || [$source getNet] eq "NULL"} {
+      error "$eco_label: $patch_file:$line_number: no connected pin [string range $net_name 1 end] on $inst_name"
+    }
+    set net_name [[$source getNet] getName]
+  }
   set kept [$inst isDoNotTouch]
   $inst setDoNotTouch 0
   set old [$iterm getNet]

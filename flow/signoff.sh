@@ -58,10 +58,11 @@ late_checks="readback port-slack"
 sampler=$!
 disown $sampler
 
-# SYNTHESIS OF THE THREE SOURCES
+# SYNTHESIS OF THE FOUR SOURCES
 step synth_cfar $main_cpus 8 CONFIG=cfar synth &
 step synth_cfar_eco1 $side_cpus 7 CONFIG=cfar_eco1 eco1-synth &
 step synth_cfar_eco2 $side_cpus 7 CONFIG=cfar_eco2 eco2-synth &
+step synth_cfar_eco3 $side_cpus 7 CONFIG=cfar_eco3 eco3-synth &
 wait
 
 # RELEASE 1.1 TO ITS VIEWS
@@ -72,7 +73,7 @@ step eco1 $main_cpus 8 CONFIG=cfar_eco1 eco1 &
 step early_checks_cfar $side_cpus 7 CONFIG=cfar -k $early_checks &
 wait
 
-# SIGN-OFF, BESIDE THE REST OF RELEASE 1.2 AND THE RELEASE 1.3 ECO
+# SIGN-OFF, BESIDE THE REST OF RELEASE 1.2 AND THE RELEASE 1.3 AND 1.4 ECOS
 (
   step signoff_cfar $side_cpus 7 CONFIG=cfar signoff-command SIGNOFF_FLAGS="$flags"
   step late_checks_cfar $side_cpus 7 CONFIG=cfar -k $late_checks
@@ -86,9 +87,13 @@ wait
 (
   step build_cfar_eco1 $main_cpus 8 CONFIG=cfar_eco1 gds views
   step build_cfar_eco2 $main_cpus 8 CONFIG=cfar_eco2 gds views
+  step build_cfar_eco3 $main_cpus 8 CONFIG=cfar_eco3 gds views
   step early_checks_cfar_eco2 $main_cpus 8 CONFIG=cfar_eco2 -k $early_checks
   step signoff_cfar_eco2 $main_cpus 8 CONFIG=cfar_eco2 signoff-command SIGNOFF_FLAGS="$flags"
   step late_checks_cfar_eco2 $main_cpus 8 CONFIG=cfar_eco2 -k $late_checks
+  step early_checks_cfar_eco3 $main_cpus 8 CONFIG=cfar_eco3 -k $early_checks
+  step signoff_cfar_eco3 $main_cpus 8 CONFIG=cfar_eco3 signoff-command SIGNOFF_FLAGS="$flags"
+  step late_checks_cfar_eco3 $main_cpus 8 CONFIG=cfar_eco3 -k $late_checks
 ) &
 wait
 

@@ -43,7 +43,7 @@ reason = "the map hit count is held beside the map-done request and captured in 
 scheme = "reset"
 from = ["rst_core_n", "hresetn"]
 modes = ["func"]
-reason = "asynchronous reset pins, each into the reset synchronizers of both domains"
+reason = "asynchronous reset pins. Each clears the two flops of its own domain's reset synchronizer (core_reset_sync, bus_reset_sync) and of the other domain's view of it (bus_core_reset_sync, core_bus_reset_sync) through their asynchronous resets. The views then assert with the pin in logic of the domain that keeps running, on paths not timed against its clock. bus_core_reset reaches the hclk map-done and frame-error capture terms and their sinks, the CTRL write's wait and take terms, hreadyout and the synchronous clears of the hclk handshake registers. core_bus_reset reaches the clk_core command capture term and the synchronous clears of the clk_core handshake registers. Release 1.4 mends this"
 
 [[allow]]
 what = "constant_output"
