@@ -255,6 +255,17 @@ reset-x:
 	tests/reset_x/run.sh
 endif
 
+# The reset race simulation (tests/reset_race) lets a reset pin fall inside the setup window of the other clock's
+# edge. It must pass on the release 1.4 copy and fail on real trials of the release 1.3 copy, which shows the race.
+.PHONY: reset-race
+reset-race: eco2-sources eco3-sources
+	mkdir -p build/reset_race
+	tests/reset_race/run.sh $(ECO3_SOURCES) build/reset_race/release_1_4 | tee build/reset_race/release_1_4.log | tail -n 1
+	tests/reset_race/run.sh $(ECO2_SOURCES) build/reset_race/release_1_3 > build/reset_race/release_1_3.log 2>&1 || true; \
+	tail -n 1 build/reset_race/release_1_3.log; \
+	grep -Eq '^RESET_RACE FAIL: .*failed [1-9][0-9]* of' build/reset_race/release_1_3.log || \
+	  { echo "RESET_RACE FAIL: the release 1.3 copy failed no trial, so the race was not shown"; exit 1; }
+
 check-placed: place
 	CFAR_DATABASE=$(BUILD)/placed.odb $(OPENROAD) flow/check_placed.tcl
 
@@ -272,6 +283,7 @@ ci:
 	$(MAKE) CONFIG=cfar_eco1 reset-x
 	$(MAKE) CONFIG=cfar_eco2 model-test reset-x
 	$(MAKE) CONFIG=cfar_eco3 model-test reset-x
+	$(MAKE) reset-race
 
 .PHONY: flow-checks
 flow-checks: place
