@@ -502,7 +502,7 @@ eco1-sources:
 	  test -f eco/eco1/$$patch || { echo "eco1-sources: eco/eco1/$$patch is missing"; exit 1; }; \
 	done
 	for patch in eco/eco1/*.patch; do \
-	  patch -d $(ECO1_SOURCES).new -p1 --forward --batch -i $(CURDIR)/$$patch || { echo "eco1-sources: $$patch failed"; exit 1; }; \
+	  patch -d $(ECO1_SOURCES).new -p1 --forward --batch --no-backup-if-mismatch -i $(CURDIR)/$$patch || { echo "eco1-sources: $$patch failed"; exit 1; }; \
 	done
 	$(call swap_sources,$(ECO1_SOURCES))
 
@@ -540,7 +540,7 @@ eco2-sources:
 	  test -f $$patch || { echo "eco2-sources: $$patch is missing"; exit 1; }; \
 	done
 	for patch in eco/eco1/*.patch eco/eco2/*.patch; do \
-	  patch -d $(ECO2_SOURCES).new -p1 --forward --batch -i $(CURDIR)/$$patch || { echo "eco2-sources: $$patch failed"; exit 1; }; \
+	  patch -d $(ECO2_SOURCES).new -p1 --forward --batch --no-backup-if-mismatch -i $(CURDIR)/$$patch || { echo "eco2-sources: $$patch failed"; exit 1; }; \
 	done
 	$(call swap_sources,$(ECO2_SOURCES))
 
@@ -577,7 +577,7 @@ eco3-sources:
 	  test -f $$patch || { echo "eco3-sources: $$patch is missing"; exit 1; }; \
 	done
 	for patch in eco/eco1/*.patch eco/eco2/*.patch eco/eco3/*.patch; do \
-	  patch -d $(ECO3_SOURCES).new -p1 --forward --batch -i $(CURDIR)/$$patch || { echo "eco3-sources: $$patch failed"; exit 1; }; \
+	  patch -d $(ECO3_SOURCES).new -p1 --forward --batch --no-backup-if-mismatch -i $(CURDIR)/$$patch || { echo "eco3-sources: $$patch failed"; exit 1; }; \
 	done
 	$(call swap_sources,$(ECO3_SOURCES))
 

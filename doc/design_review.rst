@@ -326,7 +326,9 @@ run                        content
                            power
 +test=extremes_small       smallest windows and MAP_ROWS, constant and ramp maps
 +test=extremes_wide        largest windows for TRAIN_SPAN, full-scale maps
-+test=bins_sweep           every Co and Cg, settings changed between back-to-back maps
++test=bins_sweep           settings changed between back-to-back maps, and every corner tap
+                           position (the largest Co of each K with every Cg below it, every
+                           other Co once)
 +test=row_gaps             gaps between rows and after the last row
 +test=framing              every framing error, short maps, corrected set and STOP after them
 +test=registers            register map, reset values, access types, invalid sets, command order

@@ -1409,6 +1409,7 @@ module cfar_tb;
 
   task automatic test_bins_sweep();
     settings_t sets [10];
+    settings_t tap_sets [$];
     pattern_t patterns [10];
     sets[0] = make_settings(3, 1, 2, 1, 0, 7);
     sets[1] = make_settings(4, 2, co_max, 8, 0, 9);
@@ -1451,6 +1452,31 @@ module cfar_tb;
       end else begin
         core_sync();
         send_map(20);
+      end
+    end
+    drain_masks();
+
+    // CORNER TAP POSITIONS
+    // A window corner's distance from the completing beat is set by K = (Co+3)/4 and by Co or Cg alone. The
+    // largest Co of each K therefore runs with each Cg, and the other Co values run once.
+    for (int blocks = 1; 4 * blocks - 3 <= co_max; blocks++) begin
+      int top = 4 * blocks < co_max ? 4 * blocks : co_max;
+      for (int guard_bins = 1; guard_bins < top; guard_bins++)
+        tap_sets.push_back(make_settings(3, 1, top, guard_bins, 0, 7));
+    end
+    for (int outer_bins = 2; outer_bins < co_max; outer_bins++) begin
+      if (outer_bins % 4 != 0)
+        tap_sets.push_back(make_settings(4, 1 + outer_bins % 2, outer_bins, (outer_bins + 1) / 2, 0, 9));
+    end
+    foreach (tap_sets[index]) tap_sets[index].scale = scale_for(tap_sets[index], 1.1 + 0.05 * (index % 5));
+    start_idle(tap_sets[0]);
+    foreach (tap_sets[index]) begin
+      fill_map(NOISE, tap_sets[index].map_rows, 2000 + 500 * (index % 4));
+      if (index < tap_sets.size() - 1) begin
+        map_then_start(tap_sets[index].map_rows, tap_sets[index + 1]);
+      end else begin
+        core_sync();
+        send_map(tap_sets[index].map_rows);
       end
     end
     drain_masks();
