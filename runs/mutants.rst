@@ -272,9 +272,9 @@ to fail on six edits of a scratch copy of rtl/cfar_ahb_regs.v instead, each caug
 Release 1.4 draw
 ----------------
 
-The mutants of ``cfar_eco3`` are drawn on its patched copy (build/cfar_eco3/src). On the first copy
-(the patches of commit ca22fcb), ``signoff run signoff/cfar_eco3.toml --only mutants,coverage -j 3``
-caught 25 of 30 (bar 26) and 15 of 20 in control. The draw held the same 30 mutants as on the 1.3 copy
+The mutants of ``cfar_eco3`` are drawn on its patched copy (build/cfar_eco3/src). On a first version of
+the patches, not committed, in which the held set still took its defaults at a bus reset edge,
+``signoff run signoff/cfar_eco3.toml --only mutants,coverage -j 3`` caught 25 of 30 (bar 26) and 15 of 20 in control. The draw held the same 30 mutants as on the 1.3 copy
 (``--only mutants`` on ``cfar_eco2`` in the same build, 26 of 30), and the one verdict that changed was
 mutant 8: a constant bit inverted in the guard-left corner tap's base decode, so that base 49 (GUARD_BINS
 20 with OUTER_BINS 21 to 24) compares against 53 and selects nothing. On the 1.3 and 1.1 copies only
@@ -291,8 +291,9 @@ check's mutated copy with ``+signoff_mutant=8``, the run fails at the Co 24, Cg 
 
 and with ``+signoff_mutant=150`` it passes (108 maps, 37,888 mask beats). The run now takes 5.5 s of
 processor time (1.0 s before), and the twelve runs 23.3 s on ``cfar_eco3`` and 24.8 s on ``cfar``,
-inside the 40 s budget. On the copy of commit 06c6b80, whose held settings patch adds one mutant
-(``command_outer_bins[0]`` stuck at 0, caught) and renumbers the last three, the draw is 26 of 30
+inside the 40 s budget. On the patches of commit ca22fcb, whose held set has no reset, the draw gains
+one mutant (``command_outer_bins[0]`` stuck at 0, caught) and renumbers the last three. With the new
+bench it is 26 of 30
 (survivors 4, 10, 25 and 30, the last being the 1.3 draw's 29) and 15 of 20 in control, and coverage
 passes. The 1.1 draw is 28 of 30 with the new bench. There is still no margin on the bar of 26.
 
