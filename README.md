@@ -206,8 +206,9 @@ and the floorplan check in CI holds it.
 ## Tools
 
 The project needs the installed sign-off command `signoff`, which judges the build against the locked
-limits in signoff/cfar.limits.toml, signoff/cfar_eco1.limits.toml and signoff/cfar_eco2.limits.toml
-(configurations signoff/cfar.toml, signoff/cfar_eco1.toml and signoff/cfar_eco2.toml). It also needs OpenROAD and
+limits in signoff/cfar.limits.toml, signoff/cfar_eco1.limits.toml, signoff/cfar_eco2.limits.toml and
+signoff/cfar_eco3.limits.toml (configurations signoff/cfar.toml, signoff/cfar_eco1.toml,
+signoff/cfar_eco2.toml and signoff/cfar_eco3.toml). It also needs OpenROAD and
 OpenROAD-flow-scripts with the ASAP7 platform (`FLOW_HOME`), Yosys with read_slang, Verilator, Icarus
 Verilog and Python 3 with NumPy. The installed OpenROAD, ORFS and Yosys are used as they are.
 
@@ -221,8 +222,9 @@ The test command is:
 tools are installed, and calls it. `make ci` runs:
 
 - `signoff run signoff/cfar.toml --only lock,design,bench,mutants,coverage`, then `--only
-  lock,design,bench` on `signoff/cfar_eco1.toml` after `make eco1-sources` has written its patched
-  copy, and the five checks again on `signoff/cfar_eco2.toml` after `make eco2-sources`
+  lock,design,bench` on `signoff/cfar_eco1.toml` and `signoff/cfar_eco2.toml` after `make
+  eco1-sources` and `make eco2-sources` have written their patched copies, and the five checks again
+  on `signoff/cfar_eco3.toml` after `make eco3-sources`
 - `make place`, the flow through synthesis, floorplan, scan swap, global placement, scan stitch and
   detailed placement, then `flow/check_placed.tcl` (no unconstrained endpoint, no SDC name that matches
   nothing, legal macros, every supply pin connected)
@@ -230,7 +232,9 @@ tools are installed, and calls it. `make ci` runs:
 - `tests/floorplan/check_floorplan.py` (the frozen outline, utilization on the L, the notch kept empty,
   pin sides, macro orientation, scan chains, routing layers)
 - the reference model's self-test and the four-state reset simulation (tests/reset_x), on the 1.1
-  sources and on the patched copies (the model on the 1.3 copy, whose model is patched)
+  sources and on the patched copies (the model on the 1.3 and 1.4 copies, whose model is patched)
+- the reset race simulation (tests/reset_race) on the 1.4 copy, which must pass, and on the 1.3 copy,
+  which must fail on real trials
 
 CI took 15.8 minutes on 15 cores from a clean checkout of commit b5ebf0c with an empty HOME, with
 nothing else running (18.1 minutes on 7 cores at 101490b, beside the release 1.2 ECO's detailed route;
