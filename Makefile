@@ -508,12 +508,32 @@ eco1-sources:
 
 # The same synthesis as the synth target, on the patched copy and in a work area of its own
 eco1-synth: eco1-sources
-	$(call stage_in,synth,$(ECO1_RTL) flow/config.mk $(CONSTRAINTS),$(ECO1)/synth.v, \
-	  rm -rf $(ECO1_ORFS) && \
-	  $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) DESIGN_JSON=$(abspath $(ECO1_JSON)) \
-	    WORK_HOME=$(ECO1_ORFS) "DONT_USE_CELLS=$(DONT_USE_CELLS)" $(ECO1_NETLIST) && \
-	  cp $(ECO1_NETLIST) $(ECO1)/synth.v && \
-	  cp $(ECO1_ORFS)/reports/asap7/cfar/base/synth_stat.txt $(ECO1)/synth_stat.txt,$(ECO1))
+	$(call patched_synth,ECO1)
+
+# Copies for the releases that patch the model and the stage table as well. Arguments: the copy's folder, the
+# patches that must exist, and the patch folders, whose patches are applied in this order.
+patched_sources = rm -rf $(1).new && \
+  mkdir -p $(1).new/tests $(1).new/flow && \
+  cp -r rtl tb sim model constraints $(1).new/ && \
+  cp -r tests/reset_x tests/stage_slack $(1).new/tests/ && \
+  cp flow/platform.tcl $(1).new/flow/ && \
+  cp eco/eco1/cfar_revision.v $(1).new/rtl/ && \
+  for patch in $(2); do \
+    test -f $$patch || { echo "$@: $$patch is missing"; exit 1; }; \
+  done && \
+  for patch in $(addsuffix /*.patch,$(3)); do \
+    patch -d $(1).new -p1 --forward --batch --no-backup-if-mismatch -i $(CURDIR)/$$patch || { echo "$@: $$patch failed"; exit 1; }; \
+  done && \
+  $(call swap_sources,$(1))
+
+# The same synthesis as the synth target, on such a copy and in a work area of its own. Argument: the prefix of
+# the release's variables (ECO1, ECO2, ECO3).
+patched_synth = $(call stage_in,synth,$($(1)_RTL) flow/config.mk $(CONSTRAINTS),$($(1))/synth.v, \
+  rm -rf $($(1)_ORFS) && \
+  $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) DESIGN_JSON=$(abspath $($(1)_JSON)) \
+    WORK_HOME=$($(1)_ORFS) "DONT_USE_CELLS=$(DONT_USE_CELLS)" $($(1)_NETLIST) && \
+  cp $($(1)_NETLIST) $($(1))/synth.v && \
+  cp $($(1)_ORFS)/reports/asap7/cfar/base/synth_stat.txt $($(1))/synth_stat.txt,$($(1)))
 
 # ECO 2 SOURCES
 # Release 1.3 builds from a copy with the patches of eco/eco1 and then those of eco/eco2 applied, made afresh each
@@ -530,27 +550,10 @@ ECO2_NETLIST := $(ECO2_ORFS)/results/asap7/cfar/base/1_2_yosys.v
 .PHONY: eco2-sources eco2-synth
 
 eco2-sources:
-	rm -rf $(ECO2_SOURCES).new
-	mkdir -p $(ECO2_SOURCES).new/tests $(ECO2_SOURCES).new/flow
-	cp -r rtl tb sim model constraints $(ECO2_SOURCES).new/
-	cp -r tests/reset_x tests/stage_slack $(ECO2_SOURCES).new/tests/
-	cp flow/platform.tcl $(ECO2_SOURCES).new/flow/
-	cp eco/eco1/cfar_revision.v $(ECO2_SOURCES).new/rtl/
-	for patch in $(addprefix eco/eco1/,$(ECO1_PATCHES)) $(addprefix eco/eco2/,$(ECO2_PATCHES)); do \
-	  test -f $$patch || { echo "eco2-sources: $$patch is missing"; exit 1; }; \
-	done
-	for patch in eco/eco1/*.patch eco/eco2/*.patch; do \
-	  patch -d $(ECO2_SOURCES).new -p1 --forward --batch --no-backup-if-mismatch -i $(CURDIR)/$$patch || { echo "eco2-sources: $$patch failed"; exit 1; }; \
-	done
-	$(call swap_sources,$(ECO2_SOURCES))
+	$(call patched_sources,$(ECO2_SOURCES),$(addprefix eco/eco1/,$(ECO1_PATCHES)) $(addprefix eco/eco2/,$(ECO2_PATCHES)),eco/eco1 eco/eco2)
 
 eco2-synth: eco2-sources
-	$(call stage_in,synth,$(ECO2_RTL) flow/config.mk $(CONSTRAINTS),$(ECO2)/synth.v, \
-	  rm -rf $(ECO2_ORFS) && \
-	  $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) DESIGN_JSON=$(abspath $(ECO2_JSON)) \
-	    WORK_HOME=$(ECO2_ORFS) "DONT_USE_CELLS=$(DONT_USE_CELLS)" $(ECO2_NETLIST) && \
-	  cp $(ECO2_NETLIST) $(ECO2)/synth.v && \
-	  cp $(ECO2_ORFS)/reports/asap7/cfar/base/synth_stat.txt $(ECO2)/synth_stat.txt,$(ECO2))
+	$(call patched_synth,ECO2)
 
 # ECO 3 SOURCES
 # Release 1.4 builds from a copy with the patches of eco/eco1, eco/eco2 and eco/eco3 applied in that order, made
@@ -566,25 +569,8 @@ ECO3_NETLIST := $(ECO3_ORFS)/results/asap7/cfar/base/1_2_yosys.v
 .PHONY: eco3-sources eco3-synth
 
 eco3-sources:
-	rm -rf $(ECO3_SOURCES).new
-	mkdir -p $(ECO3_SOURCES).new/tests $(ECO3_SOURCES).new/flow
-	cp -r rtl tb sim model constraints $(ECO3_SOURCES).new/
-	cp -r tests/reset_x tests/stage_slack $(ECO3_SOURCES).new/tests/
-	cp flow/platform.tcl $(ECO3_SOURCES).new/flow/
-	cp eco/eco1/cfar_revision.v $(ECO3_SOURCES).new/rtl/
-	for patch in $(addprefix eco/eco1/,$(ECO1_PATCHES)) $(addprefix eco/eco2/,$(ECO2_PATCHES)) \
-	    $(addprefix eco/eco3/,$(ECO3_PATCHES)); do \
-	  test -f $$patch || { echo "eco3-sources: $$patch is missing"; exit 1; }; \
-	done
-	for patch in eco/eco1/*.patch eco/eco2/*.patch eco/eco3/*.patch; do \
-	  patch -d $(ECO3_SOURCES).new -p1 --forward --batch --no-backup-if-mismatch -i $(CURDIR)/$$patch || { echo "eco3-sources: $$patch failed"; exit 1; }; \
-	done
-	$(call swap_sources,$(ECO3_SOURCES))
+	$(call patched_sources,$(ECO3_SOURCES),$(addprefix eco/eco1/,$(ECO1_PATCHES)) $(addprefix eco/eco2/,$(ECO2_PATCHES)) \
+	  $(addprefix eco/eco3/,$(ECO3_PATCHES)),eco/eco1 eco/eco2 eco/eco3)
 
 eco3-synth: eco3-sources
-	$(call stage_in,synth,$(ECO3_RTL) flow/config.mk $(CONSTRAINTS),$(ECO3)/synth.v, \
-	  rm -rf $(ECO3_ORFS) && \
-	  $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) DESIGN_JSON=$(abspath $(ECO3_JSON)) \
-	    WORK_HOME=$(ECO3_ORFS) "DONT_USE_CELLS=$(DONT_USE_CELLS)" $(ECO3_NETLIST) && \
-	  cp $(ECO3_NETLIST) $(ECO3)/synth.v && \
-	  cp $(ECO3_ORFS)/reports/asap7/cfar/base/synth_stat.txt $(ECO3)/synth_stat.txt,$(ECO3))
+	$(call patched_synth,ECO3)

@@ -480,7 +480,10 @@ revision bit 0 to its TIEHI. The other 17 groups are untouched.
      - none
      - all 12 logic cells each
 
-That leaves 208 spare logic cells in all, 35 of them flops. In release 1.3 revision pair 0 drives
+That leaves 208 spare logic cells in all, 35 of them flops. Release 1.4 (in development) takes three
+more, ``spare_16_nand2_1``, ``spare_16_xor2_0`` and ``spare_17_nand2_0``, each as an inverter with its
+other input tied high, for three bits of the held command set, which leaves 205, with ``buf_0`` and
+``flop_1`` in ``spare_16``. In release 1.3 revision pair 0 drives
 bit 0 from its TIEHI and its TIELO is open, and 15 pairs keep the joints of release 1.2, so 16 tie
 outputs are still open.
 

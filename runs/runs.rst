@@ -234,3 +234,24 @@ cell area, which leaves the taps out.
      - PASS (116 windows), 0 router markers
      - 8,574 (sign-off)
      - release_1_3.rst
+   * - ECO 3, first held-net route of the release 1.4 patch (scratch, on the 1.1 hand-off database)
+     - uncommitted patch before 6472156
+     - netlist patch and held-net route only
+     - not timed
+     - not timed
+     - not timed
+     - n/a
+     - 1 router marker (branch against a clock trunk's spacing keep-out), then 2 and 1 in two variants
+     - n/a
+     - eco3.rst
+   * - ECO 3, held-net route with branches (development build)
+     - 6472156 (database: release 1.3 stages of the development build)
+     - ECO stage, check-only hold stage, hand-off, views, signoff with --record on cfar_eco3, every own
+       check; SIGNOFF FAIL (frozen layers, routing, equiv), own checks pass
+     - +12.6 (sign-off)
+     - 0
+     - +6.5 func and shift (FF)
+     - 0
+     - DRC PASS; routing FAIL, 2 corner-spacing markers on M2 (router reported 0)
+     - 8,574 (sign-off)
+     - eco3.rst

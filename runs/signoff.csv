@@ -47,3 +47,19 @@ cfar_eco2,setup_slack_ns,0.012597
 cfar_eco2,synth_cells,44229
 cfar_eco2,timed_endpoints,44416
 cfar_eco2,wire_length_um,477195
+cfar_eco3,bench_latency_cycles,14
+cfar_eco3,bench_map_cycles,131092
+cfar_eco3,cell_area_um2,8574.43
+cfar_eco3,core_area_um2,55322.4
+cfar_eco3,die_area_um2,57501.2
+cfar_eco3,excepted_endpoints,1102
+cfar_eco3,exceptions,10
+cfar_eco3,hold_slack_ns,0.006516
+cfar_eco3,latency_spread_cycles,0
+cfar_eco3,max_delays_ns,11
+cfar_eco3,period_ns,1
+cfar_eco3,power_mw,106.869
+cfar_eco3,setup_slack_ns,0.012594
+cfar_eco3,synth_cells,44427
+cfar_eco3,timed_endpoints,44414
+cfar_eco3,wire_length_um,477240

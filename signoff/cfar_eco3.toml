@@ -13,8 +13,8 @@ gds = "$layout/final.gds"
 [frozen]
 start = "build/cfar_eco2/handoff.odb"
 keep = ["base_layers", "pins", "outline"]
-layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "release 1.4 is a metal-only ECO on the release 1.3 hand-off database: existing pins of the peer reset views' flops and of two command-crossing gates are joined to other nets, and three revision bits move to their other tie cell, so every cell and fill cell stays where it is. The rewired nets are routed again on M1 to M4 and their vias, so V4 and above keep the masks of release 1.3"
+layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "release 1.4 is a metal-only ECO on the release 1.3 hand-off database: existing pins of the reset views' flops, of the command crossing's gates and of three spare cells are joined to other nets, and three revision bits move to their other tie cell, so every cell and fill cell stays where it is. The rewired nets, the branches and the wires that go with the five opened gate outputs lie on M1 to M6 and their vias, so V6 and above keep the masks of release 1.3"
 
 [[goal]]
 figure = "cells_moved"

@@ -16,6 +16,11 @@ of release 1.1.
 
 ## Status
 
+Release 1.4 (configuration `cfar_eco3`, below) is in development and is not signed off. Its development
+sign-off on the build of commit 6472156 failed on two items, which stand in signoff/pending: two
+corner-spacing violations in the ECO's new wiring, and one register that the equivalence check left
+undecided. The release run has not been made. The figures below are those of release 1.3.
+
 Release 1.3 is signed off. One `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of commit
 89a789c with an empty build folder built release 1.1 from the RTL (configuration `cfar`), the release
 1.2 ECO on its database (`cfar_eco1`) and the release 1.3 ECO on that (`cfar_eco2`), and gave SIGNOFF
@@ -74,6 +79,45 @@ release 1.2 and 1.1 runs. Figures that rest on the SRAM's typical-only view are 
 The port groups are timed in func mode. Sign-off gives the output groups, and a separate OpenSTA
 session on the same SDC and SPEF gives the input groups (tests/ports/port_slack.tcl), because sign-off
 lists an input port only where it starts an endpoint's worst path.
+
+## Release 1.4 (in progress)
+
+Release 1.4 mends how each domain sees the other's reset, by a metal-only ECO on the release 1.3
+database, and reads IDENT 0xCFA0_0104. In releases 1.1 to 1.3, hclk's view of rst_core_n and clk_core's
+view of hresetn asserted with the pin, through their flops' asynchronous clear, into logic of the domain
+that keeps running. A pin that fell just before an edge of the other clock could then deliver half a
+map done (MAP_DONE, HIT_COUNT and DONE_OVERRUN disagreeing), capture a command with a mix of old and new
+settings, or move `hreadyout` between hclk edges. The ECO is its own configuration, `cfar_eco3`
+(signoff/cfar_eco3.toml with the locked limits of `cfar`, and `[frozen]` on the 1.3 hand-off database).
+What changed:
+
+- The views are plain two-flop synchronizers of the other pin, so they assert and release at edges of
+  their own clock (specification, *Resets*). The command type and the held set are neither cleared nor
+  selected by the bus reset, because the core can still capture them in the first clk_core edges after
+  hresetn falls. The RTL, bench and reset simulation changes are patches in eco/eco3, which `make
+  eco3-sources` applies after those of eco/eco1 and eco/eco2 to a copy under build/cfar_eco3/src.
+- `make CONFIG=cfar_eco3 eco3` applies the netlist patch eco/eco3/rewire.tsv to the 1.3 hand-off
+  database: each view's first flop takes the pin at D, both flops' resets go to their own tie cells,
+  the held set's clock gate takes start_take alone, each held bit's next-state gate takes its field on
+  both inputs, the command type's gate takes a tie, and three revision bits move to their other tie
+  cell. No cell is added, removed, moved or resized. The changed nets are routed by the held-net
+  method of release 1.3 (flow/metal_eco.tcl, shared by both metal ECOs).
+- The reset race simulation (tests/reset_race, `make reset-race`, in CI) models a pin that falls inside
+  the setup window of the other clock's edge: flops, latches and clock gates whose input changed inside
+  a 40 ps window before the edge resolve at random, and so does the bench's AHB master when it samples
+  HREADY. It fails on the 1.3 sources in three of its four cases and passes on the 1.4 sources.
+- `make signoff` builds and signs off all four configurations in one schedule.
+
+The development build (runs/eco3.rst, picture runs/eco3.png with the used groups `spare_16` and
+`spare_17` marked) keeps every worst slack of release 1.3: setup at SS +12.6 ps in func mode, hold at
+FF +6.5 ps in both modes, at SS +16.7 ps. The patch changes 72 pins on 70 nets with no cell added,
+moved or resized; 15 nets were routed again and 46 kept their wiring with a branch, and no other net
+moved. `make eco3-paths` times the rewired paths (the reset pins reach the views' first flops with
++866 ps to spare against their 1 ns maximum delay at SS). Every own check passed. Sign-off passed 26
+checks and failed three: `[frozen]` layers (V4 to M6 changed, not only M1 to M4 as the configuration
+first claimed; it now claims V6 to M9), routing (two corner-spacing violations on M2 that the held-net
+route did not report) and equiv (one register undecided). The mutant draw is 26 of 30 (bar 26) after a
+better bench run for the survivor that the new draw left (runs/mutants.rst).
 
 ## Release 1.3
 
@@ -236,20 +280,23 @@ tools are installed, and calls it. `make ci` runs:
 - the reset race simulation (tests/reset_race) on the 1.4 copy, which must pass, and on the 1.3 copy,
   which must fail on real trials
 
-CI took 15.8 minutes on 15 cores from a clean checkout of commit b5ebf0c with an empty HOME, with
-nothing else running (18.1 minutes on 7 cores at 101490b, beside the release 1.2 ECO's detailed route;
+CI passed in 29.2 minutes from a clean checkout of commit 6472156 with an empty HOME, on 7 cores
+beside the release 1.4 development sign-off on the other 8, which is over the 20-minute aim; it has not
+been timed on a quiet machine since the release 1.4 checks and the reset race simulation (about 3.5
+minutes) were added. CI took 15.8 minutes on 15 cores from a clean checkout of commit b5ebf0c with an
+empty HOME, with nothing else running (18.1 minutes on 7 cores at 101490b, beside the release 1.2 ECO's detailed route;
 15.1 minutes at 16ff05d, before the release 1.3 checks). Later commits change only records and documents. In a
 checkout without the locked limits beside it the lock check reads N/A; `signoff lock` passes in the
 project's own checkout.
 
 ## Sign-off
 
-`make signoff` builds every stage that is out of date and signs off the three configurations: release
+`make signoff` builds every stage that is out of date and signs off the four configurations: release
 1.1 (`cfar`) from synthesis through routing with its ECO, the hold ECO, the hand-off database, the GDS
-and the hand-off views; the release 1.2 ECO on it (`cfar_eco1`); and the release 1.3 ECO on that
-(`cfar_eco2`). flow/signoff.sh schedules the steps on two sets of cores (stages on 0 to 7 at 8
+and the hand-off views; the release 1.2 ECO on it (`cfar_eco1`); the release 1.3 ECO on that
+(`cfar_eco2`); and the release 1.4 ECO on that (`cfar_eco3`, not yet run in one schedule). flow/signoff.sh schedules the steps on two sets of cores (stages on 0 to 7 at 8
 threads, sign-off runs and own checks beside them on 8 to 14 at 7) and writes
-build/schedule/schedule.log and a memory log. The three copies are synthesized side by side, nothing
+build/schedule/schedule.log and a memory log. The four copies are synthesized side by side, nothing
 but own checks runs beside the two large detailed routes (the route stage's, 27 GB, and the release
 1.2 ECO's, 26 GB), and at most two sign-off runs run at once (about 20 GB each at their peak; the
 command locks runs/signoff.csv while it writes a record). `make CONFIG=NAME signoff-config` signs
