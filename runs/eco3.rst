@@ -163,7 +163,9 @@ On the ECO database: fanout (cloned 1.1 and hand-off databases), the scan shift 
 nine chains, SLVT share (6.1% of 53,198 cells) and utilization (52.0% routed), the stage slack table,
 the four-state reset simulation (IDENT cfa00104), flat timing in both modes (internal hold at FF 6.51
 ps flat against 6.52 ps alone in shift mode), the readback of the plain SDC and the port slack all
-passed. The reset race simulation passes on the 1.4 copy and fails on the 1.3 copy (``make
+passed. The port groups that moved from 1.3 are s_axis_tready's setup at SS (+116.1 to +116.0 ps), the
+AHB outputs' setup at SS (+1,565.0 to +1,564.1 ps, from ``bus_reset_sync`` to ``hrdata[0]``) and the
+AHB inputs' hold at FF (+8.3 to +8.0 ps, ``hwdata[7]`` to ``window[7]``). The reset race simulation passes on the 1.4 copy and fails on the 1.3 copy (``make
 reset-race``)::
 
     RESET_RACE PASS: case 1 passed 16 trials with 12 race events, case 2 passed 76 trials with 20 race
@@ -198,7 +200,8 @@ Development sign-off
   ``_01560_`` on M4). Not mended yet.
 - equiv: ``ahb_regs.command_guard_rows[2]`` undecided (points.txt), although the remaining miter that
   the check wrote (abc.rest.aig) holds only constant outputs. The rtl check, which compares the same
-  netlist with the RTL, passed. In both netlists the bit loads window[10] at a START take, and with the
+  netlist with the RTL, passed, with that register, ``core_control.next_guard_rows[2]`` and
+  ``stream_in.virtual_row[9]`` resting on its 20,000 random cycles instead of a proof. In both netlists the bit loads window[10] at a START take, and with the
   held set no longer reset its start state is free. The cause of the verdict was not found.
 
 Both open items stand in signoff/pending under ``cfar_eco3``. Goals: cells_moved 0, cells_resized 0,
