@@ -27,8 +27,9 @@ Release 1.3 is signed off. One `make signoff SIGNOFF_FLAGS=--record` in a clean 
 PASS on all three (28, 29 and 29 checks passed, the rest not applicable), with every own check passing
 on each, and left runs/signoff.csv unchanged. `signoff run --release` on the same build then gave
 SIGNOFF PASS on `cfar` (29 passed), `cfar_eco1` (30 passed) and `cfar_eco2` (30 passed). The run is
-recorded in *Release 1.3 run* (runs/release_1_3.rst). Commits
-after 89a789c change only records and documents.
+recorded in *Release 1.3 run* (runs/release_1_3.rst). The commits
+after 89a789c up to a4024f1 change only records and documents, and the later ones are release 1.4 work;
+`make signoff` at those commits also runs the release 1.4 stages and their sign-off.
 
 One item stays open in signoff/pending. The eight reset synchronizer flops are kept off the scan
 chains (`full_scan`), because no ASAP7 scan flop has an asynchronous reset, and the faults on them and
@@ -98,9 +99,9 @@ What changed:
   eco3-sources` applies after those of eco/eco1 and eco/eco2 to a copy under build/cfar_eco3/src.
 - `make CONFIG=cfar_eco3 eco3` applies the netlist patch eco/eco3/rewire.tsv to the 1.3 hand-off
   database: each view's first flop takes the pin at D, both flops' resets go to their own tie cells,
-  the held set's clock gate takes start_take alone, each held bit's next-state gate takes its field on
-  both inputs, the command type's gate takes a tie, and three revision bits move to their other tie
-  cell. No cell is added, removed, moved or resized. The changed nets are routed by the held-net
+  the held set's clock gate takes start_take alone, 37 of its 42 next-state gates take their field on
+  both inputs while the other five bits take theirs directly or from three spare cells, the command
+  type's gate takes a tie, and three revision bits move to their other tie cell. No cell is added, removed, moved or resized. The changed nets are routed by the held-net
   method of release 1.3 (flow/metal_eco.tcl, shared by both metal ECOs).
 - The reset race simulation (tests/reset_race, `make reset-race`, in CI) models a pin that falls inside
   the setup window of the other clock's edge: flops, latches and clock gates whose input changed inside
@@ -285,7 +286,7 @@ beside the release 1.4 development sign-off on the other 8, which is over the 20
 been timed on a quiet machine since the release 1.4 checks and the reset race simulation (about 3.5
 minutes) were added. CI took 15.8 minutes on 15 cores from a clean checkout of commit b5ebf0c with an
 empty HOME, with nothing else running (18.1 minutes on 7 cores at 101490b, beside the release 1.2 ECO's detailed route;
-15.1 minutes at 16ff05d, before the release 1.3 checks). Later commits change only records and documents. In a
+15.1 minutes at 16ff05d, before the release 1.3 checks). In a
 checkout without the locked limits beside it the lock check reads N/A; `signoff lock` passes in the
 project's own checkout.
 
