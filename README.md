@@ -120,6 +120,8 @@ first claimed; it now claims V6 to M9), routing (two corner-spacing violations o
 route did not report) and equiv (one register undecided). The mutant draw is 26 of 30 (bar 26) after a
 better bench run for the survivor that the new draw left (runs/mutants.rst).
 
+To build release 1.3, check out commit a4024f1 and run `make signoff` with an empty build folder.
+
 ## Release 1.3
 
 Release 1.3 adds STATUS bit 5, DONE_OVERRUN, and reads IDENT 0xCFA0_0103, by a metal-only ECO on the
