@@ -223,12 +223,20 @@ function: $(if $(filter cfar_eco1,$(CONFIG)),eco1-sources) $(if $(filter cfar_ec
 	  --out build/ci/function_$(CONFIG)
 
 # Mutants and coverage run on the first and the last configuration only, to keep CI within its time. Releases 1.2
-# and 1.3 get the lock, design and bench checks.
+# and 1.3 get the lock, design and bench checks. The two halves run side by side, and the reset race simulation
+# follows in the second, because it reads the 1.3 and 1.4 copies that its sources targets rewrite.
+.PHONY: function-first function-last
 function-all:
+	$(MAKE) -j 2 function-first function-last
+
+function-first:
 	$(MAKE) CONFIG=cfar function
 	$(MAKE) CONFIG=cfar_eco1 function FUNCTION_CHECKS=lock,design,bench
-	$(MAKE) CONFIG=cfar_eco2 function FUNCTION_CHECKS=lock,design,bench
+
+function-last:
 	$(MAKE) CONFIG=cfar_eco3 function
+	$(MAKE) CONFIG=cfar_eco2 function FUNCTION_CHECKS=lock,design,bench
+	$(MAKE) reset-race
 
 ifeq ($(CONFIG),cfar_eco2)
 model-test: eco2-sources
@@ -275,15 +283,14 @@ early: place
 picture: place
 	openroad -python -no_init -exit flow/picture.py $(BUILD)/placed.odb runs/placed.png
 
-# The sign-off function checks of the four configurations, one after the other, and the flow run side by side: 6
-# and 8 threads on 15 cores.
+# The sign-off function checks of the four configurations in two halves, and the flow, side by side: 6, 6 and 8
+# threads on 15 cores.
 ci:
 	$(MAKE) -j 2 function-all flow-checks
 	$(MAKE) model-test reset-x
 	$(MAKE) CONFIG=cfar_eco1 reset-x
 	$(MAKE) CONFIG=cfar_eco2 model-test reset-x
 	$(MAKE) CONFIG=cfar_eco3 model-test reset-x
-	$(MAKE) reset-race
 
 .PHONY: flow-checks
 flow-checks: place
