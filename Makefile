@@ -152,20 +152,37 @@ endif
 # Metal-only ECOs: a netlist patch (flow/metal_eco.tcl) on spare cells, tie cells and existing pins of a hand-off
 # database, routed by the held-net method. Nets whose pins change are routed again, or, where they only gained pins,
 # keep their wiring and gain a branch. Every other net keeps its wiring. Arguments: the ECO's name, the configuration
-# whose hand-off database it starts from, and the patch.
+# whose hand-off database it starts from, the patch, and the number of held routes that the design-rule check of the
+# merged database (flow/metal_eco_check.tcl) may ask for. With 0 (ECO 2, as released in 1.3) the check does not
+# run. Otherwise each round that leaves a marker on the ECO's nets adds keep-outs for the next held route, and a
+# marker left after the last round fails the stage.
 METAL_ECO_SCRIPTS := flow/metal_eco.tcl flow/held_nets.py flow/held_route.tcl flow/held_merge.py flow/chain_table.py \
-  flow/compare_def.py
+  flow/compare_def.py flow/metal_eco_check.tcl
 ECO_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+held_round = CFAR_HELD_DEF=$(BUILD)/$(1)_held.def CFAR_HELD_ROUTED=$(BUILD)/$(1)_held_routed.def \
+	    CFAR_HELD_DRC=$(BUILD)/reports/$(1)_held_drc.rpt CFAR_HELD_KEEPOUT=$(BUILD)/$(1)_keepout.txt \
+	    $(BACKEND_OPENROAD) flow/held_route.tcl && \
+	  $(PYTHON) flow/held_nets.py splice --branch $(BUILD)/$(1)_branches.txt $(BUILD)/$(1)_placed.def \
+	    $(BUILD)/$(1)_held_routed.def $(BUILD)/$(1)_nets.txt $(BUILD)/$(1).def && \
+	  taskset -c $(BACKEND_CPUS) openroad -python -no_init -exit flow/held_merge.py $(BUILD)/$(1)_placed.odb $(BUILD)/$(1).def \
+	    $(BUILD)/$(1)_wired_nets.txt $(BUILD)/$(1).odb
 metal_eco = $(call stage,$(1),build/$(2)/handoff.odb $(BUILD)/synth.v $(3) $(METAL_ECO_SCRIPTS) $(STAGE_SCRIPTS),$(BUILD)/$(1).odb, \
 	  CFAR_ECO=$(1) CFAR_ECO_PATCH=$(3) CFAR_STAGE_INPUT=../$(2)/handoff.odb $(BACKEND_OPENROAD) flow/metal_eco.tcl && \
 	  $(PYTHON) flow/held_nets.py hold --lef $(ECO_LEF) --branch $(BUILD)/$(1)_branches.txt \
 	    $(BUILD)/$(1)_placed.def $(BUILD)/$(1)_nets.txt $(BUILD)/$(1)_held.def && \
-	  CFAR_HELD_DEF=$(BUILD)/$(1)_held.def CFAR_HELD_ROUTED=$(BUILD)/$(1)_held_routed.def \
-	    CFAR_HELD_DRC=$(BUILD)/reports/$(1)_held_drc.rpt $(BACKEND_OPENROAD) flow/held_route.tcl && \
-	  $(PYTHON) flow/held_nets.py splice --branch $(BUILD)/$(1)_branches.txt $(BUILD)/$(1)_placed.def \
-	    $(BUILD)/$(1)_held_routed.def $(BUILD)/$(1)_nets.txt $(BUILD)/$(1).def && \
-	  taskset -c $(BACKEND_CPUS) openroad -python -no_init -exit flow/held_merge.py $(BUILD)/$(1)_placed.odb $(BUILD)/$(1).def \
-	    $(BUILD)/$(1)_wired_nets.txt $(BUILD)/$(1).odb && \
+	  rm -f $(BUILD)/$(1)_keepout.txt && \
+	  if [ $(4) = 0 ]; then \
+	    $(call held_round,$(1)) || exit 1; \
+	  else \
+	    for round in $$(seq 0 $(4)); do \
+	      if [ $$round = $(4) ]; then echo "$(1): markers of the ECO left after $(4) held routes"; exit 1; fi; \
+	      $(call held_round,$(1)) || exit 1; \
+	      status=0; CFAR_ECO=$(1) CFAR_ECO_ROUND=$$round CFAR_STAGE_INPUT=$(1).odb \
+	        CFAR_HELD_KEEPOUT=$(BUILD)/$(1)_keepout.txt $(BACKEND_OPENROAD) flow/metal_eco_check.tcl || status=$$?; \
+	      if [ $$status = 0 ]; then break; fi; \
+	      if [ $$status != 3 ]; then echo "$(1): the design-rule check failed (status $$status)"; exit 1; fi; \
+	    done; \
+	  fi && \
 	  taskset -c $(BACKEND_CPUS) openroad -python -no_init -exit flow/chain_table.py $(BUILD)/$(1).odb $(BUILD)/scan_chains.tsv && \
 	  taskset -c $(BACKEND_CPUS) $(PYTHON) flow/compare_def.py build/$(2)/handoff.def $(BUILD)/$(1).def \
 	    $(BUILD)/reports/$(1)_changes.rpt)
@@ -174,7 +191,7 @@ metal_eco = $(call stage,$(1),build/$(2)/handoff.odb $(BUILD)/synth.v $(3) $(MET
 ifeq ($(CONFIG),cfar_eco2)
 eco2: eco2-synth
 	$(MAKE) CONFIG=cfar_eco1 handoff
-	$(call metal_eco,eco2,cfar_eco1,eco/eco2/spares.tsv)
+	$(call metal_eco,eco2,cfar_eco1,eco/eco2/spares.tsv,0)
 else
 eco2:
 	$(MAKE) CONFIG=cfar_eco2 eco2
@@ -185,7 +202,7 @@ endif
 ifeq ($(CONFIG),cfar_eco3)
 eco3: eco3-synth
 	$(MAKE) CONFIG=cfar_eco2 handoff
-	$(call metal_eco,eco3,cfar_eco2,eco/eco3/rewire.tsv)
+	$(call metal_eco,eco3,cfar_eco2,eco/eco3/rewire.tsv,4)
 else
 eco3:
 	$(MAKE) CONFIG=cfar_eco3 eco3

@@ -23,6 +23,28 @@ puts "HELD ROUTE [llength [$block getNets]] nets, $routed of them regular"
 # M2 to M7 it routed clean. Leaf nets lie on M2 and M3 in release 1.1 anyway.
 set_routing_layers -signal M2-M7
 set_global_routing_layer_adjustment M2-M7 0.25
+
+# KEEP-OUTS
+# Boxes on one layer each (layer and box in DEF units, a line each) where metal_eco_check.tcl found a marker of the
+# ECO in an earlier round. They are blocked before the pin access, so that an access via is chosen elsewhere too.
+set keepouts 0
+if {[info exists ::env(CFAR_HELD_KEEPOUT)] && [file exists $::env(CFAR_HELD_KEEPOUT)]} {
+  set handle [open $::env(CFAR_HELD_KEEPOUT)]
+  while {[gets $handle line] >= 0} {
+    if {[llength $line] != 5} {
+      error "HELD ROUTE: keep-out line '$line' is not a layer and a box"
+    }
+    lassign $line layer_name x1 y1 x2 y2
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    if {$layer eq "NULL"} {
+      error "HELD ROUTE: no layer $layer_name for keep-out '$line'"
+    }
+    odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2
+    incr keepouts
+  }
+  close $handle
+}
+puts "HELD ROUTE $keepouts keep-outs"
 pin_access
 
 # The global router leaves special signal wiring out of its capacity (it reported the resources of the unrouted
