@@ -197,12 +197,13 @@ Development sign-off
   ``drt::check_drc`` over the ECO's area of the 1.3 and 1.4 hand-off databases shows the same two as
   the only new markers. A scratch ECO that routed those two nets again whole instead of branching them
   gave two other corner-spacing pairs (``_20438_`` against ``net175`` on M3, ``_01255_`` against
-  ``_01560_`` on M4). Not mended yet.
+  ``_01560_`` on M4). Mended in the ECO stage since 57957f9 (below); sign-off not run again on it.
 - equiv: ``ahb_regs.command_guard_rows[2]`` undecided (points.txt), although the remaining miter that
   the check wrote (abc.rest.aig) holds only constant outputs. The rtl check, which compares the same
   netlist with the RTL, passed, with that register, ``core_control.next_guard_rows[2]`` and
   ``stream_in.virtual_row[9]`` resting on its 20,000 random cycles instead of a proof. In both netlists the bit loads window[10] at a START take, and with the
-  held set no longer reset its start state is free. The cause of the verdict was not found.
+  held set no longer reset its start state is free. The cause of the verdict was not found (see
+  "Equivalence of the undecided register" below).
 
 Both open items stand in signoff/pending under ``cfar_eco3``. Goals: cells_moved 0, cells_resized 0,
 cells_added 3 and cells_removed 3 (tie and spare cells whose connections changed; base_layers reads
@@ -211,3 +212,76 @@ Mutants 26 of 30, control 15 of 20 (runs/mutants.rst), coverage passed.
 
 Not run: the release run (``make signoff`` from an empty build folder) and ``--release``, and a sign-off
 run with the corrected ``[frozen]`` layers that passes.
+
+Design-rule check in the ECO stage
+----------------------------------
+
+In both markers a branch's pin-access via (with its patch) stood diagonal to a via of held wiring,
+8 nm apart. The held route sees held wiring as special wiring, and its checks let corner spacing to it
+pass, so ``drt::check_drc`` on the held DEF reads 0 markers where the merged database reads two. A
+keep-out created after the pin access changed nothing, because the access points were already chosen.
+
+Since 57957f9 the metal ECO stage of release 1.4 runs flow/metal_eco_check.tcl after each merge. It
+runs ``drt::check_drc`` on a 2 um gcell grid over the wired nets' pins with a 5 um margin. A marker
+on a wired net becomes a keep-out on its layer (the marker grown by 20 nm), which the next held route
+creates before its pin access, up to four rounds. The grid matters: with the grid that the database
+keeps from the global route, the same check gave 38 more markers in two rows along a tile edge
+(y = 39.87 and 39.888 um) that the 2 um grid does not give. ECO 2 keeps its released path with no
+check, and its rebuilt ``eco2.def``, ``eco_hold.def`` and ``handoff.def`` equal the earlier ones byte
+for byte. On the development build (``make CONFIG=cfar_eco3 eco3``, 424 s)::
+
+    ECO3 CHECK round 0: 10 markers, 2 of them on the ECO's nets, 8 on nets that it did not wire
+    ECO3 CHECK round 0: 2 keep-outs added for the next held route
+    ECO3 CHECK round 1: 8 markers, 0 of them on the ECO's nets, 8 on nets that it did not wire
+
+Round 0 is the check failing on the wiring that sign-off failed. The new routes: net196's branch
+reaches the tie's pin from M3 at (23.733, 43.389), and ``_01255_``'s A-to-B join lies on the lower
+M2 track at y = 42.201. The check-only hold stage and own checks on the new database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before (6472156)
+     - after (57957f9)
+   * - SS func setup
+     - +12.59 ps
+     - +12.59 ps
+   * - FF hold, both modes
+     - +6.52 ps
+     - +6.52 ps
+   * - SS hold
+     - +16.73 ps
+     - +16.73 ps
+   * - held set clock gate enable, FF (eco3-paths)
+     - \-
+     - setup 1,926.16, hold 92.89 ps
+
+Fanout, scan shift (9 chains), metrics, stage slack, reset-x (IDENT cfa00104), flat timing and
+``make eco3-paths`` passed. Sign-off was not run again on it in this session.
+
+Markers older than the ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The eight other markers in the region (Metal Spacing and Lef58EolKeepOut on ``net171`` at (15.50,
+37.98) on M2 and on ``net4076`` at (37.98, 39.52) on M3) are in the 1.3 hand-off database too. A
+``drt::check_drc`` of the whole die on the same 2 um grid gives 140 markers on the route stage's
+``final.def`` of release 1.1 and 140 on the 1.3 hand-off DEF (17 corner spacing, 83 Lef58EolKeepOut,
+11 Lef58SpacingEndOfLine, 25 metal spacing, 4 minimum width; 116 on M2, 21 on M3, 3 on M5), although the
+route stage's detailed route reported 0. Sign-off's routing check reads a sample of the die's windows
+(116 of 578) and passed releases 1.1 to 1.3. These markers were not mended and not looked into
+further; the whole-die check is not part of the flow.
+
+Equivalence of the undecided register
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A scratch analysis outside the tree (the final netlist written from the hand-off database, each
+netlist cut at its flops and clock gates, Yosys ``sat -prove`` on a miter of
+next = enable ? D : Q with flops paired by name as free inputs, scan_en = scan_mode = 0, TT Liberty
+functions) found no difference for ``ahb_regs.command_guard_rows[2]`` or any of the 42 held bits: the
+held gate's enable ``_30556_`` equals start_take, and D is window[10] in both. The same miter found a
+model when two different bits were compared. What sets this bit apart: in both netlists D is 0
+whenever the enable is 1 (a valid START keeps GUARD_ROWS at most 2), so its next state never depends
+on D. ``&fraig`` on a copy of the check's own abc.aig proved all 9963 outputs in 0.5 s. Why the check
+calls the register undecided was not found, and nothing in the patch or the RTL is changed for it.
+The analysis is not in the tree and is not a project check.

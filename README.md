@@ -102,7 +102,9 @@ What changed:
   the held set's clock gate takes start_take alone, 37 of its 42 next-state gates take their field on
   both inputs while the other five bits take theirs directly or from three spare cells, the command
   type's gate takes a tie, and three revision bits move to their other tie cell. No cell is added, removed, moved or resized. The changed nets are routed by the held-net
-  method of release 1.3 (flow/metal_eco.tcl, shared by both metal ECOs).
+  method of release 1.3 (flow/metal_eco.tcl, shared by both metal ECOs). After each merge,
+  flow/metal_eco_check.tcl runs `drt::check_drc` over the changed nets, and a marker on them becomes a
+  keep-out for another held route (up to four rounds).
 - The reset race simulation (tests/reset_race, `make reset-race`, in CI) models a pin that falls inside
   the setup window of the other clock's edge: flops, latches and clock gates whose input changed inside
   a 40 ps window before the edge resolve at random, and so does the bench's AHB master when it samples
@@ -119,6 +121,14 @@ checks and failed three: `[frozen]` layers (V4 to M6 changed, not only M1 to M4 
 first claimed; it now claims V6 to M9), routing (two corner-spacing violations on M2 that the held-net
 route did not report) and equiv (one register undecided). The mutant draw is 26 of 30 (bar 26) after a
 better bench run for the survivor that the new draw left (runs/mutants.rst).
+
+Since 57957f9 the ECO stage finds those two corner-spacing markers itself and routes them again with
+keep-outs (round 1 clean on the development build, slack unchanged, own checks passed); sign-off has
+not been run on that database. The equiv verdict is still open: a scratch SAT miter finds the two
+netlists' next state of that register equal, and the cause of the verdict was not found. A check of
+the whole die with the same engine gives 140 design-rule markers in the route stage's output of
+release 1.1 and in the 1.3 hand-off database, which sign-off's sampled routing check did not read.
+They are not mended (runs/eco3.rst).
 
 To build release 1.3, check out commit a4024f1 and run `make signoff` with an empty build folder.
 
