@@ -258,7 +258,10 @@ M2 track at y = 42.201. The check-only hold stage and own checks on the new data
      - setup 1,926.16, hold 92.89 ps
 
 Fanout, scan shift (9 chains), metrics, stage slack, reset-x (IDENT cfa00104), flat timing and
-``make eco3-paths`` passed. Sign-off was not run again on it in this session.
+``make eco3-paths`` passed. ``signoff run signoff/cfar_eco3.toml --only routing,frozen`` on this
+database (cores 0 to 7, 14:31 to 14:47 UTC) passed frozen (9 of 9) and every routing item; its only
+failure was the pending row itself ("nothing fails under the pending row cfar_eco3:routing: remove
+the row"), which is removed. A full sign-off run was not made.
 
 Markers older than the ECO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -123,8 +123,9 @@ route did not report) and equiv (one register undecided). The mutant draw is 26 
 better bench run for the survivor that the new draw left (runs/mutants.rst).
 
 Since 57957f9 the ECO stage finds those two corner-spacing markers itself and routes them again with
-keep-outs (round 1 clean on the development build, slack unchanged, own checks passed); sign-off has
-not been run on that database. The equiv verdict is still open: a scratch SAT miter finds the two
+keep-outs (round 1 clean on the development build, slack unchanged, own checks passed), and
+`signoff run --only routing,frozen` passes routing and frozen on that database. A full sign-off run
+has not been made on it. The equiv verdict is still open: a scratch SAT miter finds the two
 netlists' next state of that register equal, and the cause of the verdict was not found. A check of
 the whole die with the same engine gives 140 design-rule markers in the route stage's output of
 release 1.1 and in the 1.3 hand-off database, which sign-off's sampled routing check did not read.
