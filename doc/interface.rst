@@ -106,7 +106,7 @@ offset  register     bits     field           access  reset
 0x0C    SCALE        [15:0]   SCALE           RW      0
 0x10    MAP_ROWS     [9:0]    MAP_ROWS        RW      512
 0x14    HIT_COUNT    [19:0]   HIT_COUNT       RO      0
-0x18    IDENT        [7:0]    MINOR           RO      3 (fixed)
+0x18    IDENT        [7:0]    MINOR           RO      4 (fixed)
                      [15:8]   MAJOR           RO      1 (fixed)
                      [31:16]  DESIGN_CODE     RO      0xCFA0 (fixed)
 ======  ===========  =======  ==============  ======  ==================================================
@@ -119,7 +119,7 @@ or not, and read back as written. They reach the core only through START.
   nothing and changes nothing else.
 - STOP sends a STOP command. START in the same write is ignored and the set is not checked.
 - ARMED is high while the core accepts maps. PENDING is high while a command is in the crossing or
-  waiting in the core.
+  waiting in the core, and until DRAIN_CYCLES after the core applies it.
 - MAP_DONE is set when a map's last mask beat has left, and HIT_COUNT takes that map's hit count at the
   same edge. FRAME_ERROR is set by any framing error. CONFIG_ERROR is set by an invalid START.
 - DONE_OVERRUN is set at the edge where a map done sets MAP_DONE while MAP_DONE is already 1, unless a
@@ -128,8 +128,9 @@ or not, and read back as written. They reach the core only through START.
   same edge wins. Like the other sticky bits it is reset to 0 by the bus reset and kept through the
   core reset. It is a flag, not a count, so further overruns leave it at 1. Releases 1.0 to 1.2 read 0
   in bit 5 and ignore a write to it.
-- IDENT gives the release in MAJOR and MINOR, so release 1.3 reads 0xCFA00103 and release 1.2 read
-  0xCFA00102. Writes to it are ignored. Releases 1.0 and 1.1 have no IDENT and read 0 at 0x18.
+- IDENT gives the release in MAJOR and MINOR, so release 1.4 reads 0xCFA00104, and releases 1.3 and
+  1.2 read 0xCFA00103 and 0xCFA00102. Writes to it are ignored. Releases 1.0 and 1.1 have no IDENT
+  and read 0 at 0x18.
 
 Map done handling
 ~~~~~~~~~~~~~~~~~
