@@ -12,13 +12,22 @@ test_dir=tests/reset_race
 design=designs/cfar_eco3.json
 seed=${RESET_RACE_SEED:-1}
 window=${RESET_RACE_WINDOW:-0.040}
-cores=8-14
+# The CPUs that yosys, iverilog and vvp run on: RESET_RACE_CPUS, or else those that this process may use.
+cores=${RESET_RACE_CPUS:-}
 started=$(date +%s)
 mkdir -p "$out_dir"
 
 for tool in yosys iverilog vvp python3 taskset timeout; do
     command -v "$tool" >/dev/null || { echo "RESET_RACE FAIL: $tool is not installed"; exit 1; }
 done
+if [ -z "$cores" ]; then
+    cores=$(taskset -cp $$ | sed -n 's/^pid [0-9]*.s current affinity list: //p')
+    [ -n "$cores" ] || { echo "RESET_RACE FAIL: the CPU list of this process could not be read with taskset -cp"; exit 1; }
+fi
+if ! refusal=$(taskset -c "$cores" true 2>&1); then
+    echo "RESET_RACE FAIL: taskset refused the CPU list '$cores' (RESET_RACE_CPUS): $refusal"
+    exit 1
+fi
 for file in "$design" "$tree/sim/fakeram_256x128.v" "$test_dir/reset_race_tb.v" "$test_dir/race_cells.v" \
         "$test_dir/library_stubs.v"; do
     [ -f "$file" ] || { echo "RESET_RACE FAIL: $file is missing"; exit 1; }
