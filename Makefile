@@ -291,6 +291,13 @@ reset-race: eco2-sources eco3-sources
 	grep -Eq '^RESET_RACE FAIL: .*failed [1-9][0-9]* of' build/reset_race/release_1_3.log || \
 	  { echo "RESET_RACE FAIL: the release 1.3 copy failed no trial, so the race was not shown"; exit 1; }
 
+# Sign-off's equivalence check leaves one register of release 1.4 undecided (signoff/pending). This proof of its
+# next state, with a control that must differ, stands in for that item.
+.PHONY: equiv-point
+equiv-point: views
+	tests/equiv_point/run.sh $(BUILD)/synth.v $(VIEWS)/cfar.v $(BUILD)/equiv_point \
+	  'ahb_regs.command_guard_rows[2]' 'ahb_regs.command_guard_rows[1]'
+
 check-placed: place
 	CFAR_DATABASE=$(BUILD)/placed.odb $(OPENROAD) flow/check_placed.tcl
 

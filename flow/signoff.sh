@@ -93,7 +93,7 @@ wait
   step late_checks_cfar_eco2 $main_cpus 8 CONFIG=cfar_eco2 -k $late_checks
   step early_checks_cfar_eco3 $main_cpus 8 CONFIG=cfar_eco3 -k $early_checks
   step signoff_cfar_eco3 $main_cpus 8 CONFIG=cfar_eco3 signoff-command SIGNOFF_FLAGS="$flags"
-  step late_checks_cfar_eco3 $main_cpus 8 CONFIG=cfar_eco3 -k $late_checks
+  step late_checks_cfar_eco3 $main_cpus 8 CONFIG=cfar_eco3 -k $late_checks equiv-point
 ) &
 wait
 

@@ -278,13 +278,36 @@ further; the whole-die check is not part of the flow.
 Equivalence of the undecided register
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A scratch analysis outside the tree (the final netlist written from the hand-off database, each
-netlist cut at its flops and clock gates, Yosys ``sat -prove`` on a miter of
-next = enable ? D : Q with flops paired by name as free inputs, scan_en = scan_mode = 0, TT Liberty
-functions) found no difference for ``ahb_regs.command_guard_rows[2]`` or any of the 42 held bits: the
-held gate's enable ``_30556_`` equals start_take, and D is window[10] in both. The same miter found a
-model when two different bits were compared. What sets this bit apart: in both netlists D is 0
-whenever the enable is 1 (a valid START keeps GUARD_ROWS at most 2), so its next state never depends
-on D. ``&fraig`` on a copy of the check's own abc.aig proved all 9963 outputs in 0.5 s. Why the check
-calls the register undecided was not found, and nothing in the patch or the RTL is changed for it.
-The analysis is not in the tree and is not a project check.
+``signoff run signoff/cfar_eco3.toml --only equiv`` with signoff 1.6d on the development build of
+57957f9 (53 s) gives the same verdict, with all 9963 outputs of the remaining miter (abc.rest.aig) the
+constant 0 and abc.cases reading only "# DONE"::
+
+    error registers: 1 of 10376 registers' next states are undecided: ahb_regs.command_guard_rows[2]
+
+Nothing that the check writes decides this point against the design, so the row in signoff/pending
+is now a 'tool:' row, and ``make CONFIG=cfar_eco3 equiv-point`` (tests/equiv_point, part of ``make
+signoff``) stands in for it. It cuts the synthesised netlist and the hand-off views'
+netlist at their flip-flops, clock gates and SRAM outputs, keeps the cone of the register's next state
+(next = gate enable ? D : state, with the scan mux and every clock gate on the clock's way), pairs
+free inputs by port name and by register name without the mapper's suffix, and proves the two cones
+equal with Yosys ``sat`` under scan_en = scan_mode = 0 and the TT Liberty functions. A control pairs
+the register with ``command_guard_rows[1]`` of the final netlist and must find a difference. On the
+development build::
+
+    cone: 114 cells in the synthesised netlist, 104 in the final one, 57 free inputs (0 only in the
+    synthesised cone, 3 only in the final cone)
+    next state of ahb_regs.command_guard_rows[2]: equal in both netlists (scan_en = scan_mode = 0)
+    control, ahb_regs.command_guard_rows[2] against ahb_regs.command_guard_rows[1] of the final
+    netlist: a difference found, as it must be
+    EQUIV_POINT PASS: ahb_regs.command_guard_rows[2] (build/cfar_eco3/synth.v against
+    build/cfar_eco3/views/cfar.v, 10 s)
+
+Seen failing: against the release 1.3 hand-off netlist (whose held set the bus reset still clears)
+the next state reads "different", and with the register as its own control the control reads
+"equal, so the proof shows nothing". Both runs end in EQUIV_POINT FAIL.
+
+What sets this bit apart from the 41 other held bits: in both netlists D is 0 whenever the gate's
+enable is 1 (a valid START keeps GUARD_ROWS at most 2), so its next state never depends on D. Why the
+check calls it undecided was not found, and nothing in the patch or the RTL is changed for it. The
+stand-in proves one register's next state only. It does not repeat the other items of equiv, which
+pass.

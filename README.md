@@ -125,8 +125,11 @@ better bench run for the survivor that the new draw left (runs/mutants.rst).
 Since 57957f9 the ECO stage finds those two corner-spacing markers itself and routes them again with
 keep-outs (round 1 clean on the development build, slack unchanged, own checks passed), and
 `signoff run --only routing,frozen` passes routing and frozen on that database. A full sign-off run
-has not been made on it. The equiv verdict is still open: a scratch SAT miter finds the two
-netlists' next state of that register equal, and the cause of the verdict was not found. A check of
+has not been made on it. The equiv item stays open as a fault of the command ('tool:' in
+signoff/pending): it calls that register undecided while the miter that it leaves holds only
+constant-0 outputs, with signoff 1.6d too. `make CONFIG=cfar_eco3 equiv-point` (tests/equiv_point,
+part of `make signoff`) stands in for it, a SAT proof of the register's next state in both netlists
+beside a control that must differ; it passes on the development build and fails on the 1.3 netlist. A check of
 the whole die with the same engine gives 140 design-rule markers in the route stage's output of
 release 1.1 and in the 1.3 hand-off database, which sign-off's sampled routing check did not read.
 They are not mended (runs/eco3.rst).
