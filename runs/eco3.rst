@@ -261,7 +261,14 @@ Fanout, scan shift (9 chains), metrics, stage slack, reset-x (IDENT cfa00104), f
 ``make eco3-paths`` passed. ``signoff run signoff/cfar_eco3.toml --only routing,frozen`` on this
 database (cores 0 to 7, 14:31 to 14:47 UTC) passed frozen (9 of 9) and every routing item; its only
 failure was the pending row itself ("nothing fails under the pending row cfar_eco3:routing: remove
-the row"), which is removed. A full sign-off run was not made.
+the row"), which is removed. A full ``signoff run signoff/cfar_eco3.toml`` (signoff 1.6d, commit
+fadcfd8, cores 8 to 14, 16:12 to 16:41 UTC) on the same database then gave::
+
+    SIGNOFF OPEN cfar_eco3 (not signed off): 29 passed; open: equiv; not applicable: antenna, rebuilt,
+    levels, faults
+
+with routing 6 of 6, drc 3 of 3 on its sample of 116 of 578 windows, frozen, goals and record passing,
+and the same slack as the check-only hold stage.
 
 Markers older than the ECO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

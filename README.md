@@ -124,8 +124,7 @@ better bench run for the survivor that the new draw left (runs/mutants.rst).
 
 Since 57957f9 the ECO stage finds those two corner-spacing markers itself and routes them again with
 keep-outs (round 1 clean on the development build, slack unchanged, own checks passed), and
-`signoff run --only routing,frozen` passes routing and frozen on that database. A full sign-off run
-has not been made on it. The equiv item stays open as a fault of the command ('tool:' in
+a full sign-off run on that database gives SIGNOFF OPEN with 29 checks passed and only equiv open. The equiv item stays open as a fault of the command ('tool:' in
 signoff/pending): it calls that register undecided while the miter that it leaves holds only
 constant-0 outputs, with signoff 1.6d too. `make CONFIG=cfar_eco3 equiv-point` (tests/equiv_point,
 part of `make signoff`) stands in for it, a SAT proof of the register's next state in both netlists
