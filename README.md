@@ -7,19 +7,26 @@ SRAMs, takes every window sum from table corners and sends a 4-bit hit mask per 
 the beat that completes its windows. It is hardened as one flat ASAP7 block, top module `cfar`, for
 1.0 GHz at SS (0.63 V, 100 C), inside an L-shaped outline.
 
-![Routed cfar, release 1.3: SRAM row in the west arm, flops coloured by unit, spare groups framed in green, the used group spare_16 marked](runs/eco2.png)
+![Routed cfar, release 1.4: SRAM row in the west arm, flops coloured by unit, spare groups framed in green, the used groups spare_16 and spare_17 marked](runs/eco3.png)
 
-The picture is the routed hand-off database of the release 1.3 run (configuration `cfar_eco2`, the
-build of commit 89a789c), drawn by flow/picture.py; drawn again from that run's database it equals
-the committed file byte for byte. runs/eco1.png is the same view of release 1.2 and runs/routed.png
-of release 1.1.
+The picture is the routed hand-off database of release 1.4 (configuration `cfar_eco3`), drawn by
+flow/picture.py; drawn again from the database of the release 1.4 run (the build of commit fadcfd8) it
+equals the committed file byte for byte. runs/eco2.png is the same view of release 1.3, runs/eco1.png
+of release 1.2 and runs/routed.png of release 1.1.
 
 ## Status
 
-Release 1.4 (configuration `cfar_eco3`, below) is in development and is not signed off. Its development
-sign-off on the build of commit 6472156 failed on two items, which stand in signoff/pending: two
-corner-spacing violations in the ECO's new wiring, and one register that the equivalence check left
-undecided. The release run has not been made. The figures below are those of release 1.3.
+Release 1.4 (configuration `cfar_eco3`, below) is not signed off. One `make signoff
+SIGNOFF_FLAGS=--record` in a clean checkout of commit fadcfd8 with an empty build folder built all four
+configurations and gave SIGNOFF PASS on `cfar`, `cfar_eco1` and `cfar_eco2` (28, 29 and 29 passed) and
+SIGNOFF OPEN on `cfar_eco3` (28 passed, equiv open), with every own check passing on each and
+runs/signoff.csv unchanged (*Release 1.4 run*, runs/release_1_4.rst). The equiv item is a fault of the
+command and stays in signoff/pending as a 'tool:' row: it calls one register's next state undecided
+while the miter that it leaves holds only constant-0 outputs. `make CONFIG=cfar_eco3 equiv-point`, a
+proof of that register's next state in both netlists, stands in for it and passed in the run. `signoff
+run --release` on `cfar_eco3` failed on that item alone (29 passed). Each configuration's hand-off
+database equals that of the development build. The figures below are release 1.3's. Release 1.4 has
+the same worst slacks, and three port groups moved by at most 0.9 ps (runs/eco3.rst). Commits after fadcfd8 change only records and documents.
 
 Release 1.3 is signed off. One `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of commit
 89a789c with an empty build folder built release 1.1 from the RTL (configuration `cfar`), the release
@@ -81,7 +88,7 @@ The port groups are timed in func mode. Sign-off gives the output groups, and a 
 session on the same SDC and SPEF gives the input groups (tests/ports/port_slack.tcl), because sign-off
 lists an input port only where it starts an endpoint's worst path.
 
-## Release 1.4 (in progress)
+## Release 1.4
 
 Release 1.4 mends how each domain sees the other's reset, by a metal-only ECO on the release 1.3
 database, and reads IDENT 0xCFA0_0104. In releases 1.1 to 1.3, hclk's view of rst_core_n and clk_core's
@@ -133,7 +140,8 @@ the whole die with the same engine gives 140 design-rule markers in the route st
 release 1.1 and in the 1.3 hand-off database, which sign-off's sampled routing check did not read.
 They are not mended (runs/eco3.rst).
 
-To build release 1.3, check out commit a4024f1 and run `make signoff` with an empty build folder.
+To build release 1.4, check out commit fadcfd8 (or a later one) and run `make signoff` with an empty
+build folder. To build release 1.3, check out commit a4024f1.
 
 ## Release 1.3
 
@@ -311,7 +319,7 @@ project's own checkout.
 `make signoff` builds every stage that is out of date and signs off the four configurations: release
 1.1 (`cfar`) from synthesis through routing with its ECO, the hold ECO, the hand-off database, the GDS
 and the hand-off views; the release 1.2 ECO on it (`cfar_eco1`); the release 1.3 ECO on that
-(`cfar_eco2`); and the release 1.4 ECO on that (`cfar_eco3`, not yet run in one schedule). flow/signoff.sh schedules the steps on two sets of cores (stages on 0 to 7 at 8
+(`cfar_eco2`); and the release 1.4 ECO on that (`cfar_eco3`). flow/signoff.sh schedules the steps on two sets of cores (stages on 0 to 7 at 8
 threads, sign-off runs and own checks beside them on 8 to 14 at 7) and writes
 build/schedule/schedule.log and a memory log. The four copies are synthesized side by side, nothing
 but own checks runs beside the two large detailed routes (the route stage's, 27 GB, and the release
