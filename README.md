@@ -305,9 +305,10 @@ tools are installed, and calls it. `make ci` runs:
   which must fail on real trials
 
 The function checks run in two halves side by side (`cfar` then `cfar_eco1`; `cfar_eco3`, `cfar_eco2`
-and then the reset race simulation), beside the flow checks. CI passed in 17.4 minutes on 15 cores from
-a clean checkout of commit 26ac7c0 with an empty HOME, with nothing else running; later commits change
-only records and documents. With the halves one after the other it took 26.5 minutes at 5d7b633 on 15
+and then the reset race simulation), beside the flow checks. CI passed in 17.6 minutes on cores 8 to 14
+from a clean checkout of commit 76f6147 with an empty HOME, beside the route stage of the release 1.4
+run; later commits change only records and documents. It took 17.4 minutes on 15 cores at 26ac7c0 with
+nothing else running. With the halves one after the other it took 26.5 minutes at 5d7b633 on 15
 cores, and 29.2 minutes at 6472156 on 7 cores beside the release 1.4 development sign-off. CI took 15.8 minutes on 15 cores from a clean checkout of commit b5ebf0c with an
 empty HOME, with nothing else running (18.1 minutes on 7 cores at 101490b, beside the release 1.2 ECO's detailed route;
 15.1 minutes at 16ff05d, before the release 1.3 checks). In a
