@@ -270,17 +270,46 @@ fadcfd8, cores 8 to 14, 16:12 to 16:41 UTC) on the same database then gave::
 with routing 6 of 6, drc 3 of 3 on its sample of 116 of 578 windows, frozen, goals and record passing,
 and the same slack as the check-only hold stage.
 
-Markers older than the ECO
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+Markers that follow the check's grid
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The eight other markers in the region (Metal Spacing and Lef58EolKeepOut on ``net171`` at (15.50,
 37.98) on M2 and on ``net4076`` at (37.98, 39.52) on M3) are in the 1.3 hand-off database too. A
-``drt::check_drc`` of the whole die on the same 2 um grid gives 140 markers on the route stage's
-``final.def`` of release 1.1 and 140 on the 1.3 hand-off DEF (17 corner spacing, 83 Lef58EolKeepOut,
-11 Lef58SpacingEndOfLine, 25 metal spacing, 4 minimum width; 116 on M2, 21 on M3, 3 on M5), although the
-route stage's detailed route reported 0. Sign-off's routing check reads a sample of the die's windows
-(116 of 578) and passed releases 1.1 to 1.3. These markers were not mended and not looked into
-further; the whole-die check is not part of the flow.
+``drt::check_drc`` of the whole die gives a different set of markers for each gcell grid that it is
+given, and no marker is found on every grid (scratch script, OpenROAD at 8 or 3 threads, session of
+2026-12-28 evening):
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - 1.7 um grid
+     - 2 um grid
+     - 2.5 um grid
+     - 3 um grid
+     - in common
+   * - 1.4 hand-off (``build/cfar_eco3/handoff.odb``)
+     - 136
+     - 140
+     - 160
+     - 145
+     - 1.7 with any other: 0; 2 with 2.5: 0; 2 with 3: 120; 2.5 with 3: 18
+   * - 1.1 route stage output (``build/cfar/final.odb``)
+     - 132
+     - 140
+     - 165
+     - not run
+     - 0 between any two
+
+The 140 markers of the 2 um grid are the same 140 in both databases. The routing check of the full
+sign-off run above ran ``drt::check_drc`` over the whole 1.4 die in three strips, once with gcells of
+17/7 um and once with 3 um (its routing/tile17*.rpt and tile21*.rpt): 145 and 35 markers, none in
+common with each other or with any set above, and its report reads "rules pass 0 violations" with an
+empty violations.txt. The markers of any one grid are therefore taken as artifacts of the check's
+tiling, not as rule violations of the layout; nothing was mended for them. The ECO stage's check
+(flow/metal_eco_check.tcl) fails only on markers on the nets that the ECO wired, and the two that it
+found in round 0 are the two that sign-off's routing check had found. The sampled part of sign-off is
+its DRC deck (116 of the die's 578 windows of 10 um), not its routing check.
 
 Equivalence of the undecided register
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

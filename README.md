@@ -136,9 +136,10 @@ signoff/pending): it calls that register undecided while the miter that it leave
 constant-0 outputs, with signoff 1.6d too. `make CONFIG=cfar_eco3 equiv-point` (tests/equiv_point,
 part of `make signoff`) stands in for it, a SAT proof of the register's next state in both netlists
 beside a control that must differ; it passes on the development build and fails on the 1.3 netlist. A check of
-the whole die with the same engine gives 140 design-rule markers in the route stage's output of
-release 1.1 and in the 1.3 hand-off database, which sign-off's sampled routing check did not read.
-They are not mended (runs/eco3.rst).
+the whole die with OpenROAD's own DRC engine gives 130 to 165 markers, a different set for each gcell
+grid and none found on every grid; sign-off's routing check, which runs that engine over the whole die
+on two grids, reads 0 violations. They are taken as artifacts of the engine's tiling (runs/eco3.rst,
+*Markers that follow the check's grid*).
 
 To build release 1.4, check out commit fadcfd8 (or a later one) and run `make signoff` with an empty
 build folder. To build release 1.3, check out commit a4024f1.
