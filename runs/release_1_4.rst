@@ -91,3 +91,19 @@ Release bars
 Under the release bars the open row counts as a failure and nothing else failed. ``--release`` was not
 run on ``cfar``, ``cfar_eco1`` and ``cfar_eco2`` in this session. Their hand-off databases equal those of
 the release 1.3 run, where it passed on all three.
+
+After the release run
+---------------------
+
+Both runs below read the development build of fadcfd8 (later commits change documents only), whose ``cfar_eco3`` hand-off DEF equals the
+release run's byte for byte (session of 2026-12-28 evening, signoff 1.6d as before).
+
+- ``signoff run signoff/cfar_eco3.toml --only equiv`` again, since the command may have been mended:
+  the same verdict, ``ahb_regs.command_guard_rows[2]`` undecided (58 s). The 'tool:' row stays.
+- The DRC deck reads a draw of 116 of the die's 578 windows of 10 um. Six more draws
+  (``--only drc --seed 1`` to ``--seed 6``, three side by side at 4 or 5 cores each, 880 to 900 s each
+  for seeds 4 to 6) all passed, 3 of 3 items, with 49,514 to 51,242 markers in the rules that stock
+  blocks break too. The draws overlap: counted by the place of their V2 shapes in each window's GDS,
+  the seven draws together cover about 223 distinct windows, and seeds 1 to 6 added 41, 24, 19, 10,
+  3 and 10 new ones in turn, so further seeds reach few new windows. About 250 of the 474 windows that touch the
+  L-shaped die were not read by the deck in any run; no other DRC deck was run on them.
